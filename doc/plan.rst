@@ -208,15 +208,18 @@ to state ``N[s][l & 1]``:
 
 Each state therefore has exactly two predecessors. For each state and parity,
 the branch metric is the smallest ``D(l) + R(s, l)`` among the candidates of
-that parity (zero is even), and a tie goes to the smaller magnitude. Each new
+that parity (zero is even), and a tie goes to the smaller magnitude. Each sum
+``D(l) + R(s, l)`` saturates at ``M`` before the candidates of one parity are
+compared. When ``c`` is 0 the candidates are 0 and 1. Each new
 cost is the smaller of its two predecessors' ``cost + metric``, and a tie goes
 to the lower predecessor state. Every sum saturates at ``M``. After position 0
 the lowest cost wins, with a tie to the lower state, and the traceback gives
 each position's magnitude.
 
 An output level carries the sign of ``c``, and a zero ``c`` counts as
-positive. The group's estimated bits are the sum of ``R`` along the chosen
-path, 20 bits with four fraction bits. The sum never exceeds 70,896, so it
+positive. The group's estimated bits are the sum of the unsaturated ``R``,
+escape term included, of each chosen level from the state in which it was
+chosen, 20 bits with four fraction bits. The sum never exceeds 70,896, so it
 needs no saturation.
 
 Memories

@@ -1,0 +1,157 @@
+Design review findings
+======================
+
+The plan was reviewed by reading, against the statement of work, before any
+design work, and again later for the cases marked S1 to S4. Each row gives
+the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=workload`` and so on) in the testbench, tb/granville_trq_tb.sv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Read with the usual precedence, the rescaling shifts by
+       ``qo / 6 + 16``, so level 1 at ``qo`` 0 dequantizes to 32,767 instead
+       of 20.
+     - serious
+     - Both formulas are bracketed as
+       ``(((l * 16 * LS) << (qp / 6)) + 16) >> 5``.
+     - model self-test; ``test=replay`` with vectors at QP 0 and 51 and
+       levels 1, -1, 32,767 and -32,768
+   * - R2
+     - With ``lambda_inv = 2^16 / lambda``, ``lambda_inv`` is 0 from ``qt``
+       37, so large coefficients cost no distortion and are zeroed.
+     - serious
+     - ``D`` shifts by ``12 + 2 * (qt / 6)`` and ``lambda_inv`` is scaled by
+       ``2^(2 * (qt / 6))``, which keeps it near 500 to 2,000.
+     - ``test=replay`` with a ``qt`` sweep where a weight of 128 changes the
+       choice
+   * - R3
+     - Five back-to-back groups: the fifth waits for its engine and leaves
+       60 cycles after its header, and up to 550 with a full buffer.
+     - serious
+     - Admission limit ``ADMIT`` (default 2 x ``ENGINES``).
+     - ``test=latency`` with bursts at the default ``ADMIT``; schedule model
+       (model/schedule.py)
+   * - R4
+     - ``rst_n`` after the header and beat 1 makes beat 2 a header, and every
+       later group is shifted.
+     - serious
+     - ``in_first`` and ``out_first`` flags, resynchronization after reset,
+       framing errors counted.
+     - ``test=core_reset`` (reset in each beat of a group)
+   * - R5
+     - A core reset clears the bridge's held read data while the acknowledge
+       is in flight, so a read ends OKAY with the reset value.
+     - serious
+     - The ``clk`` half of the bridge is reset by ``apb_rst_n`` only and
+       answers with ``apb_pslverr`` during a core reset.
+     - ``test=core_reset`` (reset in each ``apb_clk`` cycle of a read and a
+       write)
+   * - R6
+     - A synchronous reset misses flip-flops behind a closed clock gate, so
+       weights, stall bits and ``in_ready`` survive the reset.
+     - serious
+     - Every clock gate opens for the whole of its domain's reset.
+     - ``test=core_reset`` (reset from an idle, gated state, then every
+       register's default)
+   * - R7
+     - A stalled engine's gate stops its rate RAM's clock, so a table write
+       is lost and still ends OKAY.
+     - serious
+     - RAM clocks on the ungated tree, ``ce_in`` the only enable.
+     - ``test=tables`` (write and readback while stalled, then traffic)
+   * - R8
+     - With the rate RAMs' pins facing west, 69% of the free area west of
+       the centre column is filled and 8% east of it.
+     - serious
+     - Rate RAMs mirrored with pins east; rate lookup, trellis and traceback
+       placed east.
+     - placement run: density by region (runs/)
+   * - R9
+     - ``fullness_valid`` feeds a root-side clock gate in one cycle, which
+       leaves about 30 ps of gating setup.
+     - serious
+     - Inputs captured first in ungated flip-flops; every coarse gate's
+       enable is a register computed a cycle ahead.
+     - placement and routing runs: gating-setup slack on every coarse gate
+       (runs/)
+   * - R10
+     - An engine with a full output cannot stop its fed-forward pipeline.
+     - lesser
+     - An engine starts a group only with a reserved output row.
+     - ``test=backpressure`` (output held until both banks are full)
+   * - R11
+     - One set of group registers makes prefetch depend on an exact read
+       cycle.
+     - lesser
+     - Two sets of group registers per engine.
+     - ``test=workload`` (``group_interval_cycles`` at 8.0)
+   * - R12
+     - The plan's scan flip-flop and clock gate were RVT cells, against LVT
+       sequential cells.
+     - lesser
+     - ``SDFHx1_ASAP7_75t_L`` and ``ICGx1_ASAP7_75t_L``.
+     - synthesis and scan reports
+   * - R13
+     - "Nearest 50,000 cells" could pick one engine and halve the rate.
+     - lesser
+     - ``ENGINES`` is chosen among the values that keep the 8-cycle rate.
+     - first synthesis record (runs/)
+   * - R14
+     - Output beats 0 and 1 were scheduled a cycle early, since ``out_data``
+       is loaded from the bank read.
+     - lesser
+     - Schedule corrected to cycles 40 and 41.
+     - ``test=latency``
+   * - R15
+     - The sign of a zero ``c`` was undefined, and pins in front of edge
+       macros can only use M6.
+     - lesser
+     - Zero counts as positive; those pins are on M6.
+     - ``test=replay``; floorplan check (scripts/)
+   * - S1
+     - ``lambda_inv`` ignores ``qt % 6``, so a program set for ``qt`` 29
+       gets a fourfold lighter distortion weight at ``qt`` 30 where it should
+       get 1.26 times heavier.
+     - serious
+     - ``lambda_inv`` includes the step ``K[qt % 6]``, about
+       ``2^(-(qt % 6) / 3)``, and the base is defined at ``qt % 6 = 0``.
+     - model self-test; ``test=replay`` (``qt`` sweep)
+   * - S2
+     - An asynchronously asserted reset reaches synchronous D inputs, so with
+       skew a RAM write strobe and its row register can disagree and
+       overwrite another rate-table row.
+     - serious
+     - Both edges of each reset are synchronized into each clock; the
+       minimum reset lengths include the assertion delay.
+     - reset synchronizer structure (crossings check); ``test=core_reset``
+   * - S3
+     - At ``ADMIT`` 4 the registered ``in_ready`` sees a slot freed one cycle
+       late, so the sustained interval is 8.25 cycles, and ``ADMIT`` 5 breaks
+       56 cycles.
+     - serious
+     - Slots are released at forward-pass position 3, ahead of the end.
+     - ``test=workload``; ``test=latency``; schedule model
+   * - S4
+     - The piecewise-linear table had no arithmetic, and an integer slope
+       cannot express the needed gradients.
+     - serious
+     - Slope with 20 fraction bits, offset from the segment's lower
+       threshold, a threshold owned by the segment above it, rounding to
+       nearest, and a clamp to 16 bits.
+     - model self-test; ``test=tables``
+
+The review also left some behaviour to the specification, which now states
+it: a core reset during a table rewrite leaves a partly written rate RAM, so
+software rewrites the tables after a core reset; software stalls the engines
+once the input is empty before it changes a table; and the first cycle after
+each reset in which each port takes a transfer is given in the interface
+document (section Resets).

@@ -1,0 +1,206 @@
+// Rate lookup and branch metrics
+
+module trq_rate_lookup (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             issue_valid,
+  input  logic [1:0]       issue_context,
+  input  logic [3:0]       issue_position,
+
+  input  logic [10:0]      candidate_down,
+  input  logic             candidate_negative,
+
+  input  logic [27:0]      distortion_zero,
+  input  logic [27:0]      distortion_down,
+  input  logic [27:0]      distortion_up,
+
+  output logic             row_read,
+  output logic [5:0]       row_address,
+  input  logic [239:0]     row_data,
+
+  output logic             branch_valid,
+  output logic             branch_first,
+  output logic             branch_last,
+  output logic             branch_release,
+  output logic [3:0]       branch_position,
+  output logic [7:0][27:0] branch_metric,
+  output logic [7:0][12:0] branch_rate,
+  output logic [3:0]       branch_pick,
+  output logic [10:0]      branch_down,
+  output logic             branch_negative,
+
+  output logic             busy
+);
+
+  localparam logic [27:0] METRIC_MAX = 28'hFFF_FFFF;
+
+  function automatic logic [2:0] level_class(input logic [10:0] level);
+    level_class = (level >= 11'd4) ? 3'd4 : level[2:0];
+  endfunction
+
+  function automatic logic [8:0] escape_rate(input logic [10:0] level);
+    logic [10:0] excess;
+    logic [3:0]  msb;
+    excess = level - 11'd3;
+    msb = 4'd0;
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      if (excess[bit_index]) begin
+        msb = 4'(bit_index);
+      end
+    end
+    escape_rate = (level >= 11'd4) ? {msb, 5'b10000} : 9'd0;
+  endfunction
+
+  function automatic logic [11:0] table_entry(input logic [239:0] row, input int state, input logic [2:0] class_index);
+    table_entry = 12'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (class_index == 3'(k)) begin
+        table_entry = row[12 * (5 * state + k) +: 12];
+      end
+    end
+  endfunction
+
+  function automatic logic [27:0] add_saturate(input logic [27:0] distortion, input logic [12:0] rate);
+    logic [28:0] sum;
+    sum = {1'b0, distortion} + 29'(rate);
+    add_saturate = sum[28] ? METRIC_MAX : sum[27:0];
+  endfunction
+
+  logic [10:1]      valid_q;
+  logic [10:1][3:0] position_q;
+  logic [7:1][1:0]  context_q;
+  logic [9:5][10:0] down_q;
+  logic [9:5]       negative_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[9:1], issue_valid};
+    end
+  end
+
+  // Carry position and context to the table read
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      position_q[1] <= issue_position;
+      context_q[1]  <= issue_context;
+    end
+  end
+
+  for (genvar stage = 2; stage <= 10; stage++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (valid_q[stage - 1]) begin
+        position_q[stage] <= position_q[stage - 1];
+      end
+    end
+  end
+
+  for (genvar stage = 2; stage <= 7; stage++) begin : g_context
+    always_ff @(posedge clk) begin
+      if (valid_q[stage - 1]) begin
+        context_q[stage] <= context_q[stage - 1];
+      end
+    end
+  end
+
+  // Take the candidates from the quantizer and carry them on
+  always_ff @(posedge clk) begin
+    if (valid_q[4]) begin
+      down_q[5]     <= candidate_down;
+      negative_q[5] <= candidate_negative;
+    end
+  end
+
+  for (genvar stage = 6; stage <= 9; stage++) begin : g_candidate
+    always_ff @(posedge clk) begin
+      if (valid_q[stage - 1]) begin
+        down_q[stage]     <= down_q[stage - 1];
+        negative_q[stage] <= negative_q[stage - 1];
+      end
+    end
+  end
+
+  // Read the rate row one cycle ahead of the selection
+  assign row_read    = valid_q[7];
+  assign row_address = {context_q[7], position_q[7]};
+
+  // Select the rates of each candidate
+  logic [10:0]      even_level;
+  logic [10:0]      odd_level;
+  logic [2:0]       even_class;
+  logic [2:0]       odd_class;
+  logic [8:0]       even_escape;
+  logic [8:0]       odd_escape;
+  logic [3:0][11:0] rate_zero_q;
+  logic [3:0][12:0] rate_even_q;
+  logic [3:0][12:0] rate_odd_q;
+
+  assign even_level  = down_q[8] + 11'(down_q[8][0]);
+  assign odd_level   = down_q[8] + 11'(!down_q[8][0]);
+  assign even_class  = level_class(even_level);
+  assign odd_class   = level_class(odd_level);
+  assign even_escape = escape_rate(even_level);
+  assign odd_escape  = escape_rate(odd_level);
+
+  always_ff @(posedge clk) begin
+    if (valid_q[8]) begin
+      for (int state = 0; state < 4; state++) begin
+        rate_zero_q[state] <= row_data[60 * state +: 12];
+        rate_even_q[state] <= 13'(table_entry(row_data, state, even_class)) + 13'(even_escape);
+        rate_odd_q[state]  <= 13'(table_entry(row_data, state, odd_class)) + 13'(odd_escape);
+      end
+    end
+  end
+
+  // Form the branch metrics, ties to the smaller magnitude
+  logic [27:0]      distortion_even;
+  logic [27:0]      distortion_odd;
+  logic [3:0][27:0] sum_zero;
+  logic [3:0][27:0] sum_even;
+  logic [3:0]       even_wins;
+
+  assign distortion_even = down_q[9][0] ? distortion_up : distortion_down;
+  assign distortion_odd  = down_q[9][0] ? distortion_down : distortion_up;
+
+  for (genvar state = 0; state < 4; state++) begin : g_metric
+    assign sum_zero[state]  = add_saturate(distortion_zero, 13'(rate_zero_q[state]));
+    assign sum_even[state]  = add_saturate(distortion_even, rate_even_q[state]);
+    assign even_wins[state] = sum_even[state] < sum_zero[state];
+
+    always_ff @(posedge clk) begin
+      if (valid_q[9]) begin
+        branch_metric[2 * state]     <= even_wins[state] ? sum_even[state] : sum_zero[state];
+        branch_rate[2 * state]       <= even_wins[state] ? rate_even_q[state] : 13'(rate_zero_q[state]);
+        branch_metric[2 * state + 1] <= add_saturate(distortion_odd, rate_odd_q[state]);
+        branch_rate[2 * state + 1]   <= rate_odd_q[state];
+        branch_pick[state]           <= even_wins[state];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[9]) begin
+      branch_down     <= down_q[9];
+      branch_negative <= negative_q[9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      branch_first   <= 1'b0;
+      branch_last    <= 1'b0;
+      branch_release <= 1'b0;
+    end else begin
+      branch_first   <= valid_q[9] && (position_q[9] == 4'd15);
+      branch_last    <= valid_q[9] && (position_q[9] == 4'd0);
+      branch_release <= valid_q[9] && (position_q[9] == 4'd3);
+    end
+  end
+
+  assign branch_valid    = valid_q[10];
+  assign branch_position = position_q[10];
+  assign busy            = |valid_q;
+
+endmodule

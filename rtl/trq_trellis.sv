@@ -23,21 +23,28 @@ module trq_trellis (
 
   localparam logic [27:0] COST_MAX = 28'hFFF_FFFF;
 
-  logic [3:0][27:0] cost_base;
-  logic [3:0][19:0] rate_base;
   logic [3:0][27:0] cost_next;
   logic [3:0][19:0] rate_next;
   logic [3:0]       decision;
   logic [3:0]       pick;
 
   // Start each group from costs {0, M, M, M}
+  // The first step is formed apart and selected after the compare, so the
+  // wide fan-out of branch_first stays off the add-compare-select loop.
+  // Only state 0 is finite at the start, so every first decision picks the
+  // lower predecessor.
+  logic [3:0][27:0] cost_first;
+  logic [3:0][19:0] rate_first;
+
   for (genvar state = 0; state < 4; state++) begin : g_start
-    if (state == 0) begin : g_origin
-      assign cost_base[state] = branch_first ? 28'd0 : path_cost[state];
-    end else begin : g_other
-      assign cost_base[state] = branch_first ? COST_MAX : path_cost[state];
+    localparam int FIRST_BRANCH = state / 2;
+
+    if (state % 2 == 0) begin : g_reached
+      assign cost_first[state] = branch_metric[FIRST_BRANCH];
+    end else begin : g_unreached
+      assign cost_first[state] = COST_MAX;
     end
-    assign rate_base[state] = branch_first ? 20'd0 : rate_sum[state];
+    assign rate_first[state] = 20'(branch_rate[2 * (2 * (state % 2)) + FIRST_BRANCH]);
   end
 
   // Add, compare and select, ties to the lower predecessor
@@ -51,16 +58,23 @@ module trq_trellis (
     logic [28:0] upper_sum;
     logic [27:0] lower_cost;
     logic [27:0] upper_cost;
+    logic [19:0] lower_rate;
+    logic [19:0] upper_rate;
+    logic        upper_wins;
 
-    assign lower_sum  = {1'b0, cost_base[LOWER]} + {1'b0, branch_metric[LOWER_BRANCH]};
-    assign upper_sum  = {1'b0, cost_base[UPPER]} + {1'b0, branch_metric[UPPER_BRANCH]};
+    assign lower_sum  = {1'b0, path_cost[LOWER]} + {1'b0, branch_metric[LOWER_BRANCH]};
+    assign upper_sum  = {1'b0, path_cost[UPPER]} + {1'b0, branch_metric[UPPER_BRANCH]};
     assign lower_cost = lower_sum[28] ? COST_MAX : lower_sum[27:0];
     assign upper_cost = upper_sum[28] ? COST_MAX : upper_sum[27:0];
 
-    assign decision[state]  = upper_cost < lower_cost;
-    assign cost_next[state] = decision[state] ? upper_cost : lower_cost;
-    assign rate_next[state] = decision[state] ? rate_base[UPPER] + 20'(branch_rate[UPPER_BRANCH])
-                                              : rate_base[LOWER] + 20'(branch_rate[LOWER_BRANCH]);
+    // Add the rates ahead of the select
+    assign lower_rate = rate_sum[LOWER] + 20'(branch_rate[LOWER_BRANCH]);
+    assign upper_rate = rate_sum[UPPER] + 20'(branch_rate[UPPER_BRANCH]);
+
+    assign upper_wins       = upper_cost < lower_cost;
+    assign decision[state]  = upper_wins && !branch_first;
+    assign cost_next[state] = branch_first ? cost_first[state] : (upper_wins ? upper_cost : lower_cost);
+    assign rate_next[state] = branch_first ? rate_first[state] : (upper_wins ? upper_rate : lower_rate);
     assign pick[state]      = decision[state] ? branch_pick[UPPER] : branch_pick[LOWER];
   end
 

@@ -327,3 +327,240 @@ At ``ENGINES`` = 2 the engines together take one group every 8 cycles, which
 is the sustained rate. A larger ``ADMIT`` lets the input RAMs absorb long
 bursts, and the latency limit then holds only for groups that find their
 engine free.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The RTL's schedule differs from the planned one only at the output, which
+needs four cycles from a result to beat 0 at the port. A group that finds
+its engine free therefore sends beat 1 in cycle 42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - header, beats 1 and 2, ``lambda_inv``, input RAM write and read,
+       ``group_load``
+     - 0 to 5
+   * - front end and rate lookup (10 stages)
+     - 6 to 15
+   * - forward pass, 16 coefficients
+     - 16 to 31
+   * - traceback and ``result_valid``
+     - 32 to 37
+   * - result staging, bank write, bank read, ``out_data`` loaded
+     - 38 to 40
+   * - beats 0, 1 and 2 at the port
+     - 41 to 43
+
+In a burst at the default ``ADMIT`` the third group waits 16 cycles for its
+engine, and the testbench's ``latency`` run measures 53 cycles at most. The
+remaining 3 cycles of the 56-cycle limit are the margin for further pipeline
+stages in the front end.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything but the APB side of the bridge
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - the APB side of ``trq_apb_bridge``
+
+The two clocks are asynchronous, and the bridge is the only crossing. A
+transfer raises a request level, held with its address and data, which a
+``trq_sync`` carries into ``clk``. The ``clk`` side performs the access and
+raises an acknowledge level, held with the read data and error flag, which
+returns the same way. The held data is stable for at least two cycles of the
+receiving clock before its level arrives, so every crossing path is bounded by
+one ``clk`` period in the constraints.
+
+Each reset enters through a ``trq_reset_sync`` per clock that it reaches: two
+flip-flops sample the raw port, so assertion and release are both synchronous.
+An asynchronous assertion would reach the synchronous D inputs of thousands
+of flip-flops at different times, and a RAM write strobe could then disagree
+with its row register. The cost is two or three cycles of assertion delay,
+which the minimum reset lengths include (doc/interface.rst, Resets). Every
+flip-flop behind the synchronizer resets synchronously, because the scan
+flip-flop ``SDFHx1_ASAP7_75t_L`` has no asynchronous reset.
+
+Test and power structures
+-------------------------
+
+Scan is full. Flip-flops are swapped for ``SDFHx1_ASAP7_75t_L`` after the
+floorplan and stitched by location after global placement into 16 chains:
+chains 0 to 14 on ``clk`` and chain 15 on ``apb_clk``, so no chain crosses a
+clock. Reset synchronizer flip-flops and both stages of every ``trq_sync`` stay
+out of the chains. ``scan_mode`` bypasses the reset synchronizers and holds
+every RAM's ``ce_in`` low. ``scan_en`` drives the test enable of every clock
+gate.
+
+Clock gating is coarse, through ``trq_clock_gate`` (``ICGx1_ASAP7_75t_L``),
+on each engine, the input, the output, the registers and rate control. Each
+gate's enable is a flip-flop on the ungated clock, computed one cycle ahead
+and forced high during reset, so a reset reaches every gated flip-flop. Every
+input port is first captured in ungated flip-flops named ``port_*`` beside its
+pins, and no gate enable comes from a port. A RAM's ``ce_in`` is high only in
+a cycle that accesses it. Pipeline registers that hold their value when idle
+also isolate the multipliers.
+
+Size
+----
+
+The first synthesis (run r01 in runs/) gave 113,000 cells at
+``ENGINES`` = 2, against the plan's 50,000. Every unit came out larger than
+planned, mostly in the multipliers of the front end (three squares and three
+products with ``lambda_inv`` per coefficient), the 640 survivor flip-flops per
+engine and the registers. Nothing was padded or cut. ``ENGINES`` must be 2 or
+3 to keep one group every 8 cycles, and 2 is the nearer to 50,000, so it
+stays at 2. The planned size of the block is therefore about 110,000 cells.
+The specification's size limit is 100,000 cells, and the sign-off size check
+lets the synthesized netlist hold 1.5 times that, buffers and ties aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (plan)
+     - Cells (r01)
+   * - engine (each of 2)
+     - 22,000
+     - 44,600
+   * - of which front end
+     - 10,000
+     - 23,200
+   * - of which rate lookup
+     - 5,000
+     - 5,900
+   * - of which trellis
+     - 3,000
+     - 9,500
+   * - of which traceback
+     - 2,000
+     - 3,300
+   * - input
+     - 1,500
+     - 4,800
+   * - output
+     - 1,200
+     - 4,700
+   * - rate control
+     - 1,000
+     - 5,900
+   * - registers
+     - 2,000
+     - 6,600
+   * - APB bridge
+     - 300
+     - 600
+
+Floorplan
+---------
+
+The core is sized at 56% utilization counting the macros. From r01 the
+standard cells take 13,160 um2 and the six macros 9,337 um2, so the core needs
+40,200 um2. At a ratio of 3:2 that gives a core of 245.4 x 163.6 um and a die
+of 247.5 x 165.8 um, with the core inset by about 1.1 um for the rails. The
+plan's estimate of 210 x 140 um assumed 50,000 cells.
+
+The macros follow the data flow. The input level and header RAMs stand flush
+on the west edge, stacked and mirrored so that their pins face east toward the
+input unit and the engines' group registers. The output banks stand flush on
+the east edge, unmirrored, with their pins facing west toward the output unit.
+The rate RAMs stand in the centre column, engine 0's above the midline and
+engine 1's below it, mirrored so that their pins face east. Each engine fills
+the horizontal band at its rate RAM. Each macro has a halo, and the channels
+between macros are kept free of cells.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+   * - west
+     - group input (``in_*``)
+     - 131
+   * - east
+     - group output (``out_*``)
+     - 131
+   * - north
+     - fullness (``fullness_*``) and APB (``apb_*``)
+     - 116
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``
+     - 36
+
+Pins in front of an edge macro are on M6, the only east-west layer that
+crosses it, and the others on M4.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. Each input is
+driven by ``BUFx2_ASAP7_75t_R`` and captured in a flip-flop beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside (in and out)
+     - Inside, of 1,250 ps less 38 ps uncertainty
+     - Load
+   * - group input
+     - 500 ps
+     - 712 ps
+     - 3 fF on ``in_ready``
+   * - group output
+     - 625 ps
+     - 587 ps
+     - 10 fF
+   * - fullness
+     - 680 ps in
+     - 532 ps
+     -
+   * - APB (10 ns, 300 ps uncertainty)
+     - 4.5 ns
+     - 5.2 ns
+     - 5 fF
+   * - test and reset ports
+     - 40% of the period
+     - 60% less uncertainty
+     - 5 fF
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The supply runs on the M1 rails, M5 straps over each
+macro that join its M4 pins, and straps on M8 and M9 that carry the supply
+across the block. Static drop is judged with the supply fed at bump sites on
+the M9 straps, each rail on a 50 um grid with the rails offset by 25 um. Each
+RAM counts 3 mW at full load and 0.3 mW when idle.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is rooted near the centre of the south edge, with the coarse
+clock gates close to the root so that an idle engine's whole subtree stops.
+The RAMs' clock pins join the ungated register tree after it is built. The
+``apb_clk`` tree is separate. Flip-flops, clock gates and clock buffers use
+LVT, logic starts in RVT, and SLVT is kept for paths that need it, at most 28%
+of cells.

@@ -1,0 +1,3 @@
+run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,note
+r01,a4cfd4e,synthesis,,,,,,13162,113000,first full-size synthesis; ENGINES = 2
+r02,a4cfd4e,placement,-130.5,-82.9,,,,13162,114203,first placement with repair at SS; 1913 failing endpoints

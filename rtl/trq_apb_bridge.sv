@@ -102,7 +102,10 @@ module trq_apb_bridge (
 
   // Take the acknowledge payload, which has been stable since the level rose
   always_ff @(posedge apb_clk) begin
-    if ((apb_state_q == APB_REQUEST) & acknowledge_sync) begin
+    if (apb_rst) begin
+      prdata_q <= 32'd0;
+      pslverr_q <= 1'b0;
+    end else if ((apb_state_q == APB_REQUEST) & acknowledge_sync) begin
       prdata_q <= acknowledge_rdata_q;
       pslverr_q <= acknowledge_error_q;
     end

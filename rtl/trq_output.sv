@@ -219,7 +219,9 @@ module trq_output #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (result_taken) begin
+    if (rst) begin
+      out_first_q <= 1'b0;
+    end else if (result_taken) begin
       out_first_q <= 1'b1;
       out_data_q <= extend_levels(read_data[95:0]);
     end else if (out_transfer) begin

@@ -256,8 +256,9 @@ module trq_engine #(
   );
 
   // Group fields for the result
-  // The register set of a group is still held at its first ACS, which runs ten
-  // cycles after its first issue, because the set is freed only after sixteen.
+  // The register set of a group is still held at its first ACS, which runs
+  // twelve cycles after its first issue, because the set is freed only after
+  // sixteen.
   logic [17:0] trellis_group_q;
   logic [17:0] result_group_q;
 

@@ -58,19 +58,25 @@ module trq_quantizer (
     end
   endfunction
 
-  function automatic logic [27:0] saturate(input logic [46:0] product, input logic [3:0] qt_div);
-    logic [46:0] shifted;
-    shifted = product >> (6'd12 + {1'b0, qt_div, 1'b0});
-    saturate = (|shifted[46:28]) ? DISTORTION_MAX : shifted[27:0];
+  function automatic logic [27:0] saturate(input logic [34:0] weighted, input logic [3:0] qt_div);
+    logic [34:0] shifted;
+    shifted = weighted >> {qt_div, 1'b0};
+    saturate = (|shifted[34:28]) ? DISTORTION_MAX : shifted[27:0];
   endfunction
 
-  logic [8:1] valid_q;
+  // Reduce three rows to a sum row and a carry row
+  function automatic logic [1:0][46:0] compress(input logic [46:0] first, input logic [46:0] second, input logic [46:0] third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  logic [10:1] valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[7:1], issue_valid};
+      valid_q <= {valid_q[9:1], issue_valid};
     end
   end
 
@@ -126,8 +132,11 @@ module trq_quantizer (
     end
   end
 
-  // Requantize at qt
-  logic [30:0] quotient_q3;
+  // Requantize at qt in two byte products
+  // The low byte of the lower product never carries into down, so it is not
+  // kept and the sum starts at bit 8.
+  logic [22:0] quotient_high_q3;
+  logic [15:0] quotient_low_q3;
   logic [15:0] magnitude_q3;
   logic        negative_q3;
   logic [6:0]  target_scale_q3;
@@ -136,40 +145,59 @@ module trq_quantizer (
 
   always_ff @(posedge clk) begin
     if (valid_q[2]) begin
-      quotient_q3     <= 31'(magnitude_q2) * 31'(quant_scale_q2);
-      magnitude_q3    <= magnitude_q2;
-      negative_q3     <= negative_q2;
-      target_scale_q3 <= target_scale_q2;
-      qt_div_q3       <= qt_div_q2;
-      lambda_q3       <= lambda_q2;
+      quotient_high_q3 <= 23'(magnitude_q2) * 23'(quant_scale_q2[14:8]);
+      quotient_low_q3  <= 16'((24'(magnitude_q2) * 24'(quant_scale_q2[7:0])) >> 8);
+      magnitude_q3     <= magnitude_q2;
+      negative_q3      <= negative_q2;
+      target_scale_q3  <= target_scale_q2;
+      qt_div_q3        <= qt_div_q2;
+      lambda_q3        <= lambda_q2;
     end
   end
 
-  // Round down, scale both candidates
-  logic [10:0] down;
-  logic [16:0] round_up;
+  // Sum and round down
+  // The sum is a * QS >> 8, so down is the sum shifted by 11 + qt/6.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] quotient_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] down_q4;
   logic        negative_q4;
-  logic [16:0] scaled_down_q4;
-  logic [16:0] scaled_up_q4;
   logic [15:0] magnitude_q4;
+  logic [6:0]  target_scale_q4;
   logic [3:0]  qt_div_q4;
   logic [15:0] lambda_q4;
 
-  assign down = 11'(quotient_q3 >> (5'd19 + 5'(qt_div_q3)));
-
-  // Fold the rounding of the qt/6 = 0 case into the multiplier sum.
-  assign round_up = 17'(qt_div_q3 == 4'd0);
+  assign quotient_sum = quotient_high_q3 + 23'(quotient_low_q3);
 
   always_ff @(posedge clk) begin
     if (valid_q[3]) begin
-      down_q4        <= down;
-      negative_q4    <= negative_q3;
-      scaled_down_q4 <= 17'(down) * 17'(target_scale_q3) + round_up;
-      scaled_up_q4   <= 17'(down) * 17'(target_scale_q3) + 17'(target_scale_q3) + round_up;
-      magnitude_q4   <= magnitude_q3;
-      qt_div_q4      <= qt_div_q3;
-      lambda_q4      <= lambda_q3;
+      down_q4         <= 11'(quotient_sum >> (5'd11 + 5'(qt_div_q3)));
+      negative_q4     <= negative_q3;
+      magnitude_q4    <= magnitude_q3;
+      target_scale_q4 <= target_scale_q3;
+      qt_div_q4       <= qt_div_q3;
+      lambda_q4       <= lambda_q3;
+    end
+  end
+
+  // Scale both candidates
+  logic [16:0] round_up;
+  logic [16:0] scaled_down_q5;
+  logic [16:0] scaled_up_q5;
+  logic [15:0] magnitude_q5;
+  logic [3:0]  qt_div_q5;
+  logic [15:0] lambda_q5;
+
+  // Fold the rounding of the qt/6 = 0 case into the multiplier sum.
+  assign round_up = 17'(qt_div_q4 == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (valid_q[4]) begin
+      scaled_down_q5 <= 17'(down_q4) * 17'(target_scale_q4) + round_up;
+      scaled_up_q5   <= 17'(down_q4) * 17'(target_scale_q4) + 17'(target_scale_q4) + round_up;
+      magnitude_q5   <= magnitude_q4;
+      qt_div_q5      <= qt_div_q4;
+      lambda_q5      <= lambda_q4;
     end
   end
 
@@ -177,19 +205,19 @@ module trq_quantizer (
   assign candidate_negative = negative_q4;
 
   // Reconstruct, form the errors
-  logic signed [16:0] error_zero_q5;
-  logic signed [16:0] error_down_q5;
-  logic signed [16:0] error_up_q5;
-  logic [3:0]         qt_div_q5;
-  logic [15:0]        lambda_q5;
+  logic signed [16:0] error_zero_q6;
+  logic signed [16:0] error_down_q6;
+  logic signed [16:0] error_up_q6;
+  logic [3:0]         qt_div_q6;
+  logic [15:0]        lambda_q6;
 
   always_ff @(posedge clk) begin
-    if (valid_q[4]) begin
-      error_zero_q5 <= signed'({1'b0, magnitude_q4});
-      error_down_q5 <= signed'({1'b0, magnitude_q4} - {2'b0, reconstruct(scaled_down_q4, qt_div_q4)});
-      error_up_q5   <= signed'({1'b0, magnitude_q4} - {2'b0, reconstruct(scaled_up_q4, qt_div_q4)});
-      qt_div_q5     <= qt_div_q4;
-      lambda_q5     <= lambda_q4;
+    if (valid_q[5]) begin
+      error_zero_q6 <= signed'({1'b0, magnitude_q5});
+      error_down_q6 <= signed'({1'b0, magnitude_q5} - {2'b0, reconstruct(scaled_down_q5, qt_div_q5)});
+      error_up_q6   <= signed'({1'b0, magnitude_q5} - {2'b0, reconstruct(scaled_up_q5, qt_div_q5)});
+      qt_div_q6     <= qt_div_q5;
+      lambda_q6     <= lambda_q5;
     end
   end
 
@@ -198,13 +226,13 @@ module trq_quantizer (
   // 16-bit square does not fit the cycle. With e = 256*h + l,
   // e*e = (h*h << 16) + (h*l << 9) + l*l.
   logic [2:0][16:0] errors;
-  logic [2:0][14:0] high_square_q6;
-  logic [2:0][16:0] cross_q6;
-  logic [2:0][15:0] low_square_q6;
-  logic [3:0]       qt_div_q6;
-  logic [15:0]      lambda_q6;
+  logic [2:0][14:0] high_square_q7;
+  logic [2:0][16:0] cross_q7;
+  logic [2:0][15:0] low_square_q7;
+  logic [3:0]       qt_div_q7;
+  logic [15:0]      lambda_q7;
 
-  assign errors = {error_up_q5, error_down_q5, error_zero_q5};
+  assign errors = {error_up_q6, error_down_q6, error_zero_q6};
 
   for (genvar candidate = 0; candidate < 3; candidate++) begin : g_square
     logic signed [8:0] high;
@@ -214,36 +242,10 @@ module trq_quantizer (
     assign low  = errors[candidate][7:0];
 
     always_ff @(posedge clk) begin
-      if (valid_q[5]) begin
-        high_square_q6[candidate] <= 15'(18'(high) * 18'(high));
-        cross_q6[candidate]       <= 17'(high) * 17'(signed'({1'b0, low}));
-        low_square_q6[candidate]  <= 16'(low) * 16'(low);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_q[5]) begin
-      qt_div_q6 <= qt_div_q5;
-      lambda_q6 <= lambda_q5;
-    end
-  end
-
-  // Sum the byte products
-  logic [2:0][30:0] square_q7;
-  logic [3:0]       qt_div_q7;
-  logic [15:0]      lambda_q7;
-
-  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_sum
-    logic [30:0] sum;
-
-    assign sum = {high_square_q6[candidate], 16'b0}
-               + (31'(signed'(cross_q6[candidate])) << 9)
-               + 31'(low_square_q6[candidate]);
-
-    always_ff @(posedge clk) begin
       if (valid_q[6]) begin
-        square_q7[candidate] <= sum;
+        high_square_q7[candidate] <= 15'(18'(high) * 18'(high));
+        cross_q7[candidate]       <= 17'(high) * 17'(signed'({1'b0, low}));
+        low_square_q7[candidate]  <= 16'(low) * 16'(low);
       end
     end
   end
@@ -255,37 +257,129 @@ module trq_quantizer (
     end
   end
 
-  // Weight by each byte of lambda_inv
-  logic [2:0][38:0] weighted_low_q8;
-  logic [2:0][38:0] weighted_high_q8;
+  // Sum the byte products
+  logic [2:0][30:0] square_q8;
   logic [3:0]       qt_div_q8;
+  logic [8:0]       booth_one_q8;
+  logic [8:0]       booth_two_q8;
+  logic [8:0]       booth_negative_q8;
 
-  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_weight
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_sum
+    logic [30:0] sum;
+
+    assign sum = {high_square_q7[candidate], 16'b0}
+               + (31'(signed'(cross_q7[candidate])) << 9)
+               + 31'(low_square_q7[candidate]);
+
     always_ff @(posedge clk) begin
       if (valid_q[7]) begin
-        weighted_low_q8[candidate]  <= 39'(square_q7[candidate]) * 39'(lambda_q7[7:0]);
-        weighted_high_q8[candidate] <= 39'(square_q7[candidate]) * 39'(lambda_q7[15:8]);
+        square_q8[candidate] <= sum;
+      end
+    end
+  end
+
+  // Recode lambda_inv into radix-4 Booth digits
+  // Digit 8 sees only bit 15 of the unsigned operand, so it is 0 or +1.
+  logic [17:0] lambda_padded;
+
+  assign lambda_padded = {1'b0, lambda_q7, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (valid_q[7]) begin
+      qt_div_q8 <= qt_div_q7;
+      for (int digit = 0; digit < 9; digit++) begin
+        booth_one_q8[digit]      <= lambda_padded[2 * digit + 1] ^ lambda_padded[2 * digit];
+        booth_two_q8[digit]      <= (lambda_padded[2 * digit + 2] & ~lambda_padded[2 * digit + 1] & ~lambda_padded[2 * digit])
+                                  | (~lambda_padded[2 * digit + 2] & lambda_padded[2 * digit + 1] & lambda_padded[2 * digit]);
+        booth_negative_q8[digit] <= lambda_padded[2 * digit + 2] & ~(lambda_padded[2 * digit + 1] & lambda_padded[2 * digit]);
+      end
+    end
+  end
+
+  // Weight by lambda_inv in carry-save form
+  // The nine Booth rows are reduced to a sum and a carry row here, and the
+  // carry-propagate add is left to the next stage. Each row's negation bit
+  // sits in the empty low bits of the row above it.
+  logic [2:0][46:0] weighted_sum_q9;
+  logic [2:0][46:0] weighted_carry_q9;
+  logic [3:0]       qt_div_q9;
+
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_weight
+    logic [8:0][46:0] rows;
+    logic [5:0][46:0] level_one;
+    logic [3:0][46:0] level_two;
+    logic [2:0][46:0] level_three;
+    logic [1:0][46:0] level_four;
+
+    always_comb begin
+      for (int digit = 0; digit < 9; digit++) begin
+        logic [46:0] multiple;
+        multiple = booth_two_q8[digit] ? {15'b0, square_q8[candidate], 1'b0}
+                 : booth_one_q8[digit] ? {16'b0, square_q8[candidate]}
+                 : 47'd0;
+        rows[digit] = (booth_negative_q8[digit] ? ~multiple : multiple) << (2 * digit);
+        if (digit > 0) begin
+          rows[digit][2 * digit - 2] = booth_negative_q8[digit - 1];
+        end
+      end
+    end
+
+    assign level_one[1:0]   = compress(rows[0], rows[1], rows[2]);
+    assign level_one[3:2]   = compress(rows[3], rows[4], rows[5]);
+    assign level_one[5:4]   = compress(rows[6], rows[7], rows[8]);
+    assign level_two[1:0]   = compress(level_one[0], level_one[1], level_one[2]);
+    assign level_two[3:2]   = compress(level_one[3], level_one[4], level_one[5]);
+    assign level_three[1:0] = compress(level_two[0], level_two[1], level_two[2]);
+    assign level_three[2]   = level_two[3];
+    assign level_four       = compress(level_three[0], level_three[1], level_three[2]);
+
+    always_ff @(posedge clk) begin
+      if (valid_q[8]) begin
+        weighted_sum_q9[candidate]   <= level_four[0];
+        weighted_carry_q9[candidate] <= level_four[1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[7]) begin
-      qt_div_q8 <= qt_div_q7;
+    if (valid_q[8]) begin
+      qt_div_q9 <= qt_div_q8;
     end
   end
 
-  // Combine, normalize, saturate
+  // Add the sum and carry rows
+  // Bits below 12 of the weighted square are always shifted out, so the
+  // result is kept from bit 12.
+  logic [2:0][34:0] weighted_q10;
+  logic [3:0]       qt_div_q10;
+
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_combine
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [46:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign sum = weighted_sum_q9[candidate] + weighted_carry_q9[candidate];
+
+    always_ff @(posedge clk) begin
+      if (valid_q[9]) begin
+        weighted_q10[candidate] <= sum[46:12];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[9]) begin
+      qt_div_q10 <= qt_div_q9;
+    end
+  end
+
+  // Normalize and saturate
   logic [2:0][27:0] distortion;
 
   for (genvar candidate = 0; candidate < 3; candidate++) begin : g_normalize
-    logic [46:0] weighted;
-
-    assign weighted = 47'(weighted_low_q8[candidate]) + {weighted_high_q8[candidate], 8'b0};
-
     always_ff @(posedge clk) begin
-      if (valid_q[8]) begin
-        distortion[candidate] <= saturate(weighted, qt_div_q8);
+      if (valid_q[10]) begin
+        distortion[candidate] <= saturate(weighted_q10[candidate], qt_div_q10);
       end
     end
   end

@@ -114,11 +114,18 @@ module trq_rate_control (
     end
   end
 
-  // Split the slope product in two halves
+  // Multiply by each half of the offset
 
-  logic signed [32:0] partial_low_q;
+  // The lower product is kept from bit 16 up because its low half never
+  // carries into the rounded result.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] product_low;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [32:0] partial_high_q;
+  logic signed [16:0] partial_low_q;
   logic [15:0]        partial_value_q;
+
+  assign product_low = $signed(slope_q) * $signed({1'b0, offset_q[15:0]});
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -130,16 +137,22 @@ module trq_rate_control (
 
   always_ff @(posedge gated_clk) begin
     if (offset_valid_q) begin
-      partial_low_q <= $signed(slope_q) * $signed({1'b0, offset_q[15:0]});
       partial_high_q <= $signed(slope_q) * $signed({1'b0, offset_q[31:16]});
+      partial_low_q <= product_low[32:16];
       partial_value_q <= value_q;
     end
   end
 
-  // Sum the halves
+  // Sum, round and add the value
 
-  logic signed [48:0] product_q;
-  logic [15:0]        product_value_q;
+  // Add the value at bit 4, above the rounding term, so that one carry
+  // chain gives V + ((p + 2^19) >> 20).
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [33:0] base_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [29:0] base_sum_q;
+
+  assign base_total = 34'(partial_high_q) + 34'(partial_low_q) + 34'sd8 + 34'({partial_value_q, 4'b0});
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -151,33 +164,23 @@ module trq_rate_control (
 
   always_ff @(posedge gated_clk) begin
     if (partial_valid_q) begin
-      product_q <= (49'(partial_high_q) <<< 16) + 49'(partial_low_q);
-      product_value_q <= partial_value_q;
+      base_sum_q <= base_total[33:4];
     end
   end
 
-  // Round, offset and clip into BASE
-
-  // The rounded product fits in 30 bits, so its upper bits are only sign.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [48:0] rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [29:0] base_sum;
-  logic [15:0]        base_q;
-
-  assign rounded = (product_q + 49'sd524288) >>> 20;
-  assign base_sum = $signed({14'd0, product_value_q}) + 30'(rounded);
+  // Clip into BASE
+  logic [15:0] base_q;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       base_q <= BASE_RESET;
     end else if (product_valid_q) begin
-      if (base_sum < 0) begin
+      if (base_sum_q[29]) begin
         base_q <= 16'd0;
-      end else if (base_sum > 30'sd65535) begin
+      end else if (|base_sum_q[28:16]) begin
         base_q <= 16'hFFFF;
       end else begin
-        base_q <= base_sum[15:0];
+        base_q <= base_sum_q[15:0];
       end
     end
   end

@@ -67,17 +67,17 @@ module trq_rate_lookup (
     add_saturate = sum[28] ? METRIC_MAX : sum[27:0];
   endfunction
 
-  logic [10:1]      valid_q;
-  logic [10:1][3:0] position_q;
-  logic [7:1][1:0]  context_q;
-  logic [9:5][10:0] down_q;
-  logic [9:5]       negative_q;
+  logic [12:1]       valid_q;
+  logic [12:1][3:0]  position_q;
+  logic [9:1][1:0]   context_q;
+  logic [11:5][10:0] down_q;
+  logic [11:5]       negative_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[9:1], issue_valid};
+      valid_q <= {valid_q[11:1], issue_valid};
     end
   end
 
@@ -89,7 +89,7 @@ module trq_rate_lookup (
     end
   end
 
-  for (genvar stage = 2; stage <= 10; stage++) begin : g_position
+  for (genvar stage = 2; stage <= 12; stage++) begin : g_position
     always_ff @(posedge clk) begin
       if (valid_q[stage - 1]) begin
         position_q[stage] <= position_q[stage - 1];
@@ -97,7 +97,7 @@ module trq_rate_lookup (
     end
   end
 
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_context
+  for (genvar stage = 2; stage <= 9; stage++) begin : g_context
     always_ff @(posedge clk) begin
       if (valid_q[stage - 1]) begin
         context_q[stage] <= context_q[stage - 1];
@@ -113,7 +113,7 @@ module trq_rate_lookup (
     end
   end
 
-  for (genvar stage = 6; stage <= 9; stage++) begin : g_candidate
+  for (genvar stage = 6; stage <= 11; stage++) begin : g_candidate
     always_ff @(posedge clk) begin
       if (valid_q[stage - 1]) begin
         down_q[stage]     <= down_q[stage - 1];
@@ -123,8 +123,8 @@ module trq_rate_lookup (
   end
 
   // Read the rate row one cycle ahead of the selection
-  assign row_read    = valid_q[7];
-  assign row_address = {context_q[7], position_q[7]};
+  assign row_read    = valid_q[9];
+  assign row_address = {context_q[9], position_q[9]};
 
   // Select the rates of each candidate
   logic [10:0]      even_level;
@@ -137,15 +137,15 @@ module trq_rate_lookup (
   logic [3:0][12:0] rate_even_q;
   logic [3:0][12:0] rate_odd_q;
 
-  assign even_level  = down_q[8] + 11'(down_q[8][0]);
-  assign odd_level   = down_q[8] + 11'(!down_q[8][0]);
+  assign even_level  = down_q[10] + 11'(down_q[10][0]);
+  assign odd_level   = down_q[10] + 11'(!down_q[10][0]);
   assign even_class  = level_class(even_level);
   assign odd_class   = level_class(odd_level);
   assign even_escape = escape_rate(even_level);
   assign odd_escape  = escape_rate(odd_level);
 
   always_ff @(posedge clk) begin
-    if (valid_q[8]) begin
+    if (valid_q[10]) begin
       for (int state = 0; state < 4; state++) begin
         rate_zero_q[state] <= row_data[60 * state +: 12];
         rate_even_q[state] <= 13'(table_entry(row_data, state, even_class)) + 13'(even_escape);
@@ -161,8 +161,8 @@ module trq_rate_lookup (
   logic [3:0][27:0] sum_even;
   logic [3:0]       even_wins;
 
-  assign distortion_even = down_q[9][0] ? distortion_up : distortion_down;
-  assign distortion_odd  = down_q[9][0] ? distortion_down : distortion_up;
+  assign distortion_even = down_q[11][0] ? distortion_up : distortion_down;
+  assign distortion_odd  = down_q[11][0] ? distortion_down : distortion_up;
 
   for (genvar state = 0; state < 4; state++) begin : g_metric
     assign sum_zero[state]  = add_saturate(distortion_zero, 13'(rate_zero_q[state]));
@@ -170,7 +170,7 @@ module trq_rate_lookup (
     assign even_wins[state] = sum_even[state] < sum_zero[state];
 
     always_ff @(posedge clk) begin
-      if (valid_q[9]) begin
+      if (valid_q[11]) begin
         branch_metric[2 * state]     <= even_wins[state] ? sum_even[state] : sum_zero[state];
         branch_rate[2 * state]       <= even_wins[state] ? rate_even_q[state] : 13'(rate_zero_q[state]);
         branch_metric[2 * state + 1] <= add_saturate(distortion_odd, rate_odd_q[state]);
@@ -181,9 +181,9 @@ module trq_rate_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[9]) begin
-      branch_down     <= down_q[9];
-      branch_negative <= negative_q[9];
+    if (valid_q[11]) begin
+      branch_down     <= down_q[11];
+      branch_negative <= negative_q[11];
     end
   end
 
@@ -193,14 +193,14 @@ module trq_rate_lookup (
       branch_last    <= 1'b0;
       branch_release <= 1'b0;
     end else begin
-      branch_first   <= valid_q[9] && (position_q[9] == 4'd15);
-      branch_last    <= valid_q[9] && (position_q[9] == 4'd0);
-      branch_release <= valid_q[9] && (position_q[9] == 4'd3);
+      branch_first   <= valid_q[11] && (position_q[11] == 4'd15);
+      branch_last    <= valid_q[11] && (position_q[11] == 4'd0);
+      branch_release <= valid_q[11] && (position_q[11] == 4'd3);
     end
   end
 
-  assign branch_valid    = valid_q[10];
-  assign branch_position = position_q[10];
+  assign branch_valid    = valid_q[12];
+  assign branch_position = position_q[12];
   assign busy            = |valid_q;
 
 endmodule

@@ -55,7 +55,6 @@ module trq_engine #(
   // Issue one coefficient a cycle, position 15 down to 0
   logic             issuing_q;
   logic [3:0]       next_position_q;
-  logic [31:0]      select_q;
   logic [7:0]       seq_distance;
   logic             group_start;
   logic             issue_fire;
@@ -88,7 +87,6 @@ module trq_engine #(
       issue_pointer_q <= 1'b0;
       issuing_q       <= 1'b0;
       next_position_q <= 4'd15;
-      select_q        <= 32'd1 << 15;
     end else begin
       set_valid_q     <= set_valid_next;
       load_pointer_q  <= load_pointer_q ^ group_load;
@@ -97,20 +95,33 @@ module trq_engine #(
       if (issue_fire) begin
         issuing_q <= !group_end;
       end
-      select_q        <= 32'd1 << {issue_pointer_next, next_position_next};
     end
   end
 
-  // Select the issued level and header from registers set up a cycle ahead
-  // so that the first multiplier sees no set multiplexer.
-  logic [15:0] issue_level;
+  // Select the next level and header a cycle ahead
+  // A set loaded in this cycle is not in its registers yet, so its level and
+  // header are taken straight from the load. The level for a fire and the
+  // level for a hold are both selected ahead, and issue_fire, which arrives
+  // late, only picks between them.
+  logic        fire_pointer;
+  logic [3:0]  fire_position;
+  logic [15:0] fire_level;
+  logic [15:0] hold_level;
+  logic [15:0] issue_level_q;
   logic [33:0] issue_header_q;
 
-  always_comb begin
-    issue_level = 16'd0;
-    for (int index = 0; index < 32; index++) begin
-      issue_level = issue_level | (set_levels_q[index / 16][16 * (index % 16) +: 16] & {16{select_q[index]}});
-    end
+  assign fire_pointer  = issue_pointer_q ^ (next_position_q == 4'd0);
+  assign fire_position = next_position_q - 4'd1;
+
+  assign fire_level = (group_load && (load_pointer_q == fire_pointer))
+                    ? group_levels[16 * fire_position +: 16]
+                    : set_levels_q[fire_pointer][16 * fire_position +: 16];
+  assign hold_level = (group_load && (load_pointer_q == issue_pointer_q))
+                    ? group_levels[16 * next_position_q +: 16]
+                    : set_levels_q[issue_pointer_q][16 * next_position_q +: 16];
+
+  always_ff @(posedge clk) begin
+    issue_level_q <= issue_fire ? fire_level : hold_level;
   end
 
   always_ff @(posedge clk) begin
@@ -125,22 +136,22 @@ module trq_engine #(
   logic [10:0] candidate_down;
   logic        candidate_negative;
   logic [27:0] distortion_zero;
-  logic [27:0] distortion_down;
-  logic [27:0] distortion_up;
+  logic [27:0] distortion_even;
+  logic [27:0] distortion_odd;
 
   trq_quantizer u_quantizer (
     .clk                (gated_clk),
     .rst                (rst),
     .issue_valid        (issue_fire),
-    .issue_level        (issue_level),
+    .issue_level        (issue_level_q),
     .issue_qo           (issue_header_q[8:3]),
     .issue_qt           (issue_header_q[14:9]),
     .issue_lambda_inv   (issue_header_q[33:18]),
     .candidate_down     (candidate_down),
     .candidate_negative (candidate_negative),
     .distortion_zero    (distortion_zero),
-    .distortion_down    (distortion_down),
-    .distortion_up      (distortion_up)
+    .distortion_even    (distortion_even),
+    .distortion_odd     (distortion_odd)
   );
 
   // Rate lookup
@@ -168,8 +179,8 @@ module trq_engine #(
     .candidate_down     (candidate_down),
     .candidate_negative (candidate_negative),
     .distortion_zero    (distortion_zero),
-    .distortion_down    (distortion_down),
-    .distortion_up      (distortion_up),
+    .distortion_even    (distortion_even),
+    .distortion_odd     (distortion_odd),
     .row_read           (row_read),
     .row_address        (row_address),
     .row_data           (ram_read_data[239:0]),

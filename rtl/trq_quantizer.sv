@@ -14,8 +14,8 @@ module trq_quantizer (
   output logic        candidate_negative,
 
   output logic [27:0] distortion_zero,
-  output logic [27:0] distortion_down,
-  output logic [27:0] distortion_up
+  output logic [27:0] distortion_even,
+  output logic [27:0] distortion_odd
 );
 
   localparam logic [27:0] DISTORTION_MAX = 28'hFFF_FFFF;
@@ -31,6 +31,18 @@ module trq_quantizer (
     endcase
   endfunction
 
+  // Smallest shifted candidate whose reconstruction saturates, ceil(65535 / LS)
+  function automatic logic [10:0] saturation_limit(input logic [2:0] remainder);
+    case (remainder)
+      3'd0:    saturation_limit = 11'd1639;
+      3'd1:    saturation_limit = 11'd1457;
+      3'd2:    saturation_limit = 11'd1285;
+      3'd3:    saturation_limit = 11'd1150;
+      3'd4:    saturation_limit = 11'd1024;
+      default: saturation_limit = 11'd911;
+    endcase
+  endfunction
+
   function automatic logic [14:0] quant_scale(input logic [2:0] remainder);
     case (remainder)
       3'd0:    quant_scale = 15'd26214;
@@ -40,22 +52,6 @@ module trq_quantizer (
       3'd4:    quant_scale = 15'd16384;
       default: quant_scale = 15'd14564;
     endcase
-  endfunction
-
-  function automatic logic [14:0] reconstruct(input logic [16:0] scaled, input logic [3:0] shift);
-    logic [25:0] halved;
-    halved = 26'((27'(scaled) << shift) >> 1);
-    reconstruct = (|halved[25:15]) ? 15'h7FFF : halved[14:0];
-  endfunction
-
-  function automatic logic signed [15:0] clip_level(input logic signed [32:0] value);
-    if (value > 33'sd32767) begin
-      clip_level = 16'sh7FFF;
-    end else if (value < -33'sd32768) begin
-      clip_level = 16'sh8000;
-    end else begin
-      clip_level = value[15:0];
-    end
   endfunction
 
   function automatic logic [27:0] saturate(input logic [34:0] weighted, input logic [3:0] qt_div);
@@ -70,6 +66,38 @@ module trq_quantizer (
     compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
+  // Recode three multiplier bits into a radix-4 Booth digit {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[0] = bits[1] ^ bits[0];
+    booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    booth_digit[2] = bits[2] & ~(bits[1] & bits[0]);
+  endfunction
+
+  // Recode a level scale, whose top digit is never negative
+  function automatic logic [3:0][2:0] level_digits(input logic [6:0] scale);
+    logic [8:0] padded;
+    padded = {1'b0, scale, 1'b0};
+    for (int digit = 0; digit < 4; digit++) begin
+      level_digits[digit] = booth_digit(padded[2 * digit +: 3]);
+    end
+  endfunction
+
+  // Recode a quantization scale, whose top digit is never negative
+  function automatic logic [7:0][2:0] quant_digits(input logic [14:0] scale);
+    logic [16:0] padded;
+    padded = {1'b0, scale, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      quant_digits[digit] = booth_digit(padded[2 * digit +: 3]);
+    end
+  endfunction
+
+  // Form one Booth row of a 47-bit sign-extended multiplicand
+  function automatic logic [46:0] booth_row(input logic [46:0] multiplicand, input logic [2:0] digit);
+    logic [46:0] multiple;
+    multiple = digit[1] ? multiplicand << 1 : digit[0] ? multiplicand : 47'd0;
+    booth_row = digit[2] ? ~multiple : multiple;
+  endfunction
+
   logic [10:1] valid_q;
 
   always_ff @(posedge clk) begin
@@ -80,172 +108,325 @@ module trq_quantizer (
     end
   end
 
-  // Scale the level at qo
-  logic [2:0]         qo_remainder;
-  logic [3:0]         qo_div;
-  logic [2:0]         qt_remainder;
-  logic signed [22:0] product_q1;
-  logic [3:0]         qo_div_q1;
-  logic [14:0]        quant_scale_q1;
-  logic [6:0]         target_scale_q1;
-  logic [3:0]         qt_div_q1;
-  logic [15:0]        lambda_q1;
+  // Scale the level at qo in carry-save form
+  // The qo/6 = 0 rounding bit rides in an empty low bit of row 2.
+  logic [2:0]       qo_remainder;
+  logic [3:0]       qo_div;
+  logic [3:0][2:0]  qo_digits;
+  logic [3:0][46:0] level_rows;
+  logic [1:0][46:0] level_first;
+  logic [1:0][46:0] level_second;
+  logic [22:0]      product_sum_q1;
+  logic [22:0]      product_carry_q1;
+  logic [3:0]       qo_div_q1;
+  logic [2:0]       qt_remainder_q1;
+  logic [3:0]       qt_div_q1;
+  logic [15:0]      lambda_q1;
 
   assign qo_remainder = 3'(issue_qo % 6'd6);
   assign qo_div       = 4'(issue_qo / 6'd6);
-  assign qt_remainder = 3'(issue_qt % 6'd6);
+  assign qo_digits    = level_digits(level_scale(qo_remainder));
 
-  // Add the rounding term of the qo/6 = 0 case in the multiplier so that
-  // the next stage only shifts.
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      product_q1      <= 23'(signed'(issue_level)) * 23'(signed'({1'b0, level_scale(qo_remainder)})) + 23'(qo_div == 4'd0);
-      qo_div_q1       <= qo_div;
-      quant_scale_q1  <= quant_scale(qt_remainder);
-      target_scale_q1 <= level_scale(qt_remainder);
-      qt_div_q1       <= 4'(issue_qt / 6'd6);
-      lambda_q1       <= issue_lambda_inv;
+  for (genvar digit = 0; digit < 4; digit++) begin : g_level_row
+    logic [46:0] row;
+
+    assign row = booth_row(47'(signed'(issue_level)), qo_digits[digit]) << (2 * digit);
+
+    if (digit == 0) begin : g_bottom
+      assign level_rows[digit] = row;
+    end else if (digit == 2) begin : g_round
+      assign level_rows[digit] = row | (47'(qo_digits[digit - 1][2]) << (2 * digit - 2)) | 47'(qo_div == 4'd0);
+    end else begin : g_upper
+      assign level_rows[digit] = row | (47'(qo_digits[digit - 1][2]) << (2 * digit - 2));
     end
   end
 
-  // Shift, clip, take the magnitude
-  logic signed [32:0] dequantized;
-  logic signed [15:0] clipped;
-  logic [15:0]        magnitude_q2;
+  assign level_first  = compress(level_rows[0], level_rows[1], level_rows[2]);
+  assign level_second = compress(level_first[0], level_first[1], level_rows[3]);
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      product_sum_q1   <= level_second[0][22:0];
+      product_carry_q1 <= level_second[1][22:0];
+      qo_div_q1        <= qo_div;
+      qt_remainder_q1  <= 3'(issue_qt % 6'd6);
+      qt_div_q1        <= 4'(issue_qt / 6'd6);
+      lambda_q1        <= issue_lambda_inv;
+    end
+  end
+
+  // Add, shift, clip, fold the sign
+  // The result fits 16 bits exactly when bits 22 to 16 - qo/6 of P are all
+  // equal, so the clip is a masked reduction of P beside the shifter, and
+  // only the low 17 bits of P are shifted. Both clip values fold to 7FFF.
+  // The magnitude leaves as c ^ s, and the missing +s is added back as an
+  // s * QS row in the next stage.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0]        product;
+  logic [24:0]        widened;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [22:0]        sign_mask;
+  logic [15:0]        shifted;
+  logic               clip;
+  logic [14:0]        folded_q2;
   logic               negative_q2;
+  logic [7:0][2:0]    quant_digits_q2;
   logic [14:0]        quant_scale_q2;
-  logic [6:0]         target_scale_q2;
+  logic [2:0]         qt_remainder_q2;
   logic [3:0]         qt_div_q2;
   logic [15:0]        lambda_q2;
 
-  assign dequantized = (qo_div_q1 == 4'd0) ? 33'(product_q1) >>> 1 : 33'(product_q1) <<< (qo_div_q1 - 4'd1);
-  assign clipped     = clip_level(dequantized);
+  assign product    = product_sum_q1 + product_carry_q1;
+  assign sign_mask  = 23'h7F_FFFF << (5'd16 - 5'(qo_div_q1));
+  assign clip       = !(&(product | ~sign_mask)) && (|(product & sign_mask));
+  assign widened    = 25'(product[16:0]) << qo_div_q1;
+  assign shifted    = widened[16:1];
 
   always_ff @(posedge clk) begin
     if (valid_q[1]) begin
-      magnitude_q2    <= clipped[15] ? 16'(-clipped) : 16'(clipped);
-      negative_q2     <= clipped[15];
-      quant_scale_q2  <= quant_scale_q1;
-      target_scale_q2 <= target_scale_q1;
+      folded_q2       <= clip ? 15'h7FFF : shifted[14:0] ^ {15{shifted[15]}};
+      negative_q2     <= product[22];
+      quant_digits_q2 <= quant_digits(quant_scale(qt_remainder_q1));
+      quant_scale_q2  <= quant_scale(qt_remainder_q1);
+      qt_remainder_q2 <= qt_remainder_q1;
       qt_div_q2       <= qt_div_q1;
       lambda_q2       <= lambda_q1;
     end
   end
 
-  // Requantize at qt in two byte products
-  // The low byte of the lower product never carries into down, so it is not
-  // kept and the sum starts at bit 8.
-  logic [22:0] quotient_high_q3;
-  logic [15:0] quotient_low_q3;
-  logic [15:0] magnitude_q3;
-  logic        negative_q3;
-  logic [6:0]  target_scale_q3;
-  logic [3:0]  qt_div_q3;
-  logic [15:0] lambda_q3;
+  // Requantize at qt in carry-save form
+  logic [8:0][46:0] quotient_rows;
+  logic [5:0][46:0] quotient_first;
+  logic [3:0][46:0] quotient_second;
+  logic [2:0][46:0] quotient_third;
+  logic [1:0][46:0] quotient_fourth;
+  logic [30:0]      quotient_sum_q3;
+  logic [30:0]      quotient_carry_q3;
+  logic [15:0]      magnitude_q3;
+  logic             negative_q3;
+  logic [2:0]       qt_remainder_q3;
+  logic [3:0]       qt_div_q3;
+  logic [15:0]      lambda_q3;
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_quotient_row
+    logic [46:0] row;
+
+    assign row = booth_row(47'(folded_q2), quant_digits_q2[digit]) << (2 * digit);
+
+    if (digit == 0) begin : g_bottom
+      assign quotient_rows[digit] = row;
+    end else begin : g_upper
+      assign quotient_rows[digit] = row | (47'(quant_digits_q2[digit - 1][2]) << (2 * digit - 2));
+    end
+  end
+
+  assign quotient_rows[8] = negative_q2 ? 47'(quant_scale_q2) : 47'd0;
+
+  assign quotient_first[1:0]  = compress(quotient_rows[0], quotient_rows[1], quotient_rows[2]);
+  assign quotient_first[3:2]  = compress(quotient_rows[3], quotient_rows[4], quotient_rows[5]);
+  assign quotient_first[5:4]  = compress(quotient_rows[6], quotient_rows[7], quotient_rows[8]);
+  assign quotient_second[1:0] = compress(quotient_first[0], quotient_first[1], quotient_first[2]);
+  assign quotient_second[3:2] = compress(quotient_first[3], quotient_first[4], quotient_first[5]);
+  assign quotient_third[1:0]  = compress(quotient_second[0], quotient_second[1], quotient_second[2]);
+  assign quotient_third[2]    = quotient_second[3];
+  assign quotient_fourth      = compress(quotient_third[0], quotient_third[1], quotient_third[2]);
 
   always_ff @(posedge clk) begin
     if (valid_q[2]) begin
-      quotient_high_q3 <= 23'(magnitude_q2) * 23'(quant_scale_q2[14:8]);
-      quotient_low_q3  <= 16'((24'(magnitude_q2) * 24'(quant_scale_q2[7:0])) >> 8);
-      magnitude_q3     <= magnitude_q2;
-      negative_q3      <= negative_q2;
-      target_scale_q3  <= target_scale_q2;
-      qt_div_q3        <= qt_div_q2;
-      lambda_q3        <= lambda_q2;
+      quotient_sum_q3   <= quotient_fourth[0][30:0];
+      quotient_carry_q3 <= quotient_fourth[1][30:0];
+      magnitude_q3      <= 16'(folded_q2) + 16'(negative_q2);
+      negative_q3       <= negative_q2;
+      qt_remainder_q3   <= qt_remainder_q2;
+      qt_div_q3         <= qt_div_q2;
+      lambda_q3         <= lambda_q2;
     end
   end
 
-  // Sum and round down
-  // The sum is a * QS >> 8, so down is the sum shifted by 11 + qt/6.
+  // Add and round down
+  // Both candidates leave shifted left by qt/6, which is the quotient with
+  // its low qt/6 bits cleared, so reconstruction needs no shifter. Down
+  // itself is shifted back after the register, on its way to the rate
+  // lookup, which has the slack for it.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0] quotient_sum;
+  logic [30:0]     quotient;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [10:0] down_q4;
-  logic        negative_q4;
-  logic [15:0] magnitude_q4;
-  logic [6:0]  target_scale_q4;
-  logic [3:0]  qt_div_q4;
-  logic [15:0] lambda_q4;
+  logic [10:0]     down_shifted;
+  logic [11:0]     down_shifted_q4;
+  logic [11:0]     up_shifted_q4;
+  logic            negative_q4;
+  logic [15:0]     magnitude_q4;
+  logic [3:0][2:0] target_digits_q4;
+  logic [10:0]     saturation_limit_q4;
+  logic [15:0]     lambda_q4;
+  logic [3:0]      qt_div_q4;
 
-  assign quotient_sum = quotient_high_q3 + 23'(quotient_low_q3);
+  assign quotient     = quotient_sum_q3 + quotient_carry_q3;
+  assign down_shifted = quotient[29:19] & (11'h7FF << qt_div_q3);
 
   always_ff @(posedge clk) begin
     if (valid_q[3]) begin
-      down_q4         <= 11'(quotient_sum >> (5'd11 + 5'(qt_div_q3)));
-      negative_q4     <= negative_q3;
-      magnitude_q4    <= magnitude_q3;
-      target_scale_q4 <= target_scale_q3;
-      qt_div_q4       <= qt_div_q3;
-      lambda_q4       <= lambda_q3;
+      down_shifted_q4  <= 12'(down_shifted);
+      up_shifted_q4    <= 12'(down_shifted) + (12'd1 << qt_div_q3);
+      negative_q4      <= negative_q3;
+      magnitude_q4     <= magnitude_q3;
+      target_digits_q4 <= level_digits(level_scale(qt_remainder_q3));
+      saturation_limit_q4 <= saturation_limit(qt_remainder_q3);
+      qt_div_q4        <= qt_div_q3;
+      lambda_q4        <= lambda_q3;
     end
   end
 
-  // Scale both candidates
-  logic [16:0] round_up;
-  logic [16:0] scaled_down_q5;
-  logic [16:0] scaled_up_q5;
-  logic [15:0] magnitude_q5;
-  logic [3:0]  qt_div_q5;
-  logic [15:0] lambda_q5;
-
-  // Fold the rounding of the qt/6 = 0 case into the multiplier sum.
-  assign round_up = 17'(qt_div_q4 == 4'd0);
-
-  always_ff @(posedge clk) begin
-    if (valid_q[4]) begin
-      scaled_down_q5 <= 17'(down_q4) * 17'(target_scale_q4) + round_up;
-      scaled_up_q5   <= 17'(down_q4) * 17'(target_scale_q4) + 17'(target_scale_q4) + round_up;
-      magnitude_q5   <= magnitude_q4;
-      qt_div_q5      <= qt_div_q4;
-      lambda_q5      <= lambda_q4;
-    end
-  end
-
-  assign candidate_down     = down_q4;
+  assign candidate_down     = down_shifted_q4[10:0] >> qt_div_q4;
   assign candidate_negative = negative_q4;
 
-  // Reconstruct, form the errors
-  logic signed [16:0] error_zero_q6;
-  logic signed [16:0] error_down_q6;
-  logic signed [16:0] error_up_q6;
-  logic [3:0]         qt_div_q6;
-  logic [15:0]        lambda_q6;
+  // Scale both candidates, fold in the magnitude
+  // With the candidate already shifted by qt/6, r(l) = min(32767, P >> 1)
+  // for P = (l << qt/6) * LS + 1 at every qt. The rows of P are reduced
+  // with 2a + P[0] to give 2e = 2a + P[0] - P and -2e in two rows each, so
+  // the next stage only adds. P stays below 2^18, so all rows are kept to 19
+  // bits. Saturation is found by comparing the candidate against
+  // ceil(65535 / LS) instead of from P.
+  logic [1:0][11:0] shifted_candidates;
+  logic [1:0][18:0] forward_sum_q5;
+  logic [1:0][18:0] forward_carry_q5;
+  logic [1:0][18:0] reverse_sum_q5;
+  logic [1:0][18:0] reverse_carry_q5;
+  logic [1:0]       saturated_q5;
+  logic [15:0]      magnitude_q5;
+  logic [15:0]      saturated_error_q5;
+  logic [3:0]       qt_div_q5;
+  logic [15:0]      lambda_q5;
+
+  assign shifted_candidates = {up_shifted_q4, down_shifted_q4};
+
+  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_scale
+    logic [3:0][46:0] rows;
+    logic [1:0][46:0] first;
+    logic [1:0][46:0] second;
+    logic [46:0]      doubled;
+    logic [1:0][46:0] forward;
+    logic [1:0][46:0] reverse;
+
+    for (genvar digit = 0; digit < 4; digit++) begin : g_row
+      logic [46:0] row;
+
+      assign row = booth_row(47'(shifted_candidates[candidate]), target_digits_q4[digit]) << (2 * digit);
+
+      if (digit == 0) begin : g_bottom
+        assign rows[digit] = row;
+      end else if (digit == 2) begin : g_round
+        assign rows[digit] = row | (47'(target_digits_q4[digit - 1][2]) << (2 * digit - 2)) | 47'd1;
+      end else begin : g_upper
+        assign rows[digit] = row | (47'(target_digits_q4[digit - 1][2]) << (2 * digit - 2));
+      end
+    end
+
+    assign first   = compress(rows[0], rows[1], rows[2]);
+    assign second  = compress(first[0], first[1], rows[3]);
+    assign doubled = {30'b0, magnitude_q4, second[0][0]};
+    assign forward = compress(doubled, ~second[0], ~second[1]);
+    assign reverse = compress(~doubled, second[0], second[1]);
+
+    // Set bit 0 of each carry row, which is always clear, to complete the
+    // negations. The forward sum still needs a carry-in of one.
+    always_ff @(posedge clk) begin
+      if (valid_q[4]) begin
+        forward_sum_q5[candidate]   <= forward[0][18:0];
+        forward_carry_q5[candidate] <= {forward[1][18:1], 1'b1};
+        reverse_sum_q5[candidate]   <= reverse[0][18:0];
+        reverse_carry_q5[candidate] <= {reverse[1][18:1], 1'b1};
+        saturated_q5[candidate]     <= shifted_candidates[candidate] >= 12'(saturation_limit_q4);
+      end
+    end
+  end
+
+  // Form |a - 32767| for a saturated reconstruction
+  always_ff @(posedge clk) begin
+    if (valid_q[4]) begin
+      magnitude_q5       <= magnitude_q4;
+      saturated_error_q5 <= magnitude_q4[15] ? 16'd1 : {1'b0, ~magnitude_q4[14:0]};
+      qt_div_q5          <= qt_div_q4;
+      lambda_q5          <= lambda_q4;
+    end
+  end
+
+  // Form the error magnitudes
+  logic [2:0][15:0] error_q6;
+  logic [3:0]       qt_div_q6;
+  logic [15:0]      lambda_q6;
+
+  for (genvar candidate = 0; candidate < 2; candidate++) begin : g_error
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] forward;
+    logic [18:0] reverse;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign forward = forward_sum_q5[candidate] + forward_carry_q5[candidate] + 19'd1;
+    assign reverse = reverse_sum_q5[candidate] + reverse_carry_q5[candidate];
+
+    always_ff @(posedge clk) begin
+      if (valid_q[5]) begin
+        error_q6[candidate + 1] <= saturated_q5[candidate] ? saturated_error_q5
+                                 : forward[18] ? reverse[16:1]
+                                 : forward[16:1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid_q[5]) begin
-      error_zero_q6 <= signed'({1'b0, magnitude_q5});
-      error_down_q6 <= signed'({1'b0, magnitude_q5} - {2'b0, reconstruct(scaled_down_q5, qt_div_q5)});
-      error_up_q6   <= signed'({1'b0, magnitude_q5} - {2'b0, reconstruct(scaled_up_q5, qt_div_q5)});
-      qt_div_q6     <= qt_div_q5;
-      lambda_q6     <= lambda_q5;
+      error_q6[0] <= magnitude_q5;
+      qt_div_q6   <= qt_div_q5;
+      lambda_q6   <= lambda_q5;
     end
   end
 
-  // Square each error in byte products
-  // The square is split at bit 8 and summed in the next stage because a full
-  // 16-bit square does not fit the cycle. With e = 256*h + l,
-  // e*e = (h*h << 16) + (h*l << 9) + l*l.
-  logic [2:0][16:0] errors;
-  logic [2:0][14:0] high_square_q7;
-  logic [2:0][16:0] cross_q7;
-  logic [2:0][15:0] low_square_q7;
+  // Square each error magnitude in carry-save form
+  // The magnitude is recoded into nine Booth digits in this stage, and its
+  // top digit is never negative. The add is left to the next stage.
+  logic [2:0][30:0] square_sum_q7;
+  logic [2:0][30:0] square_carry_q7;
   logic [3:0]       qt_div_q7;
   logic [15:0]      lambda_q7;
 
-  assign errors = {error_up_q6, error_down_q6, error_zero_q6};
-
   for (genvar candidate = 0; candidate < 3; candidate++) begin : g_square
-    logic signed [8:0] high;
-    logic [7:0]        low;
+    logic [18:0]      padded;
+    logic [8:0][2:0]  digits;
+    logic [8:0][46:0] rows;
+    logic [5:0][46:0] first;
+    logic [3:0][46:0] second;
+    logic [2:0][46:0] third;
+    logic [1:0][46:0] fourth;
 
-    assign high = signed'(errors[candidate][16:8]);
-    assign low  = errors[candidate][7:0];
+    assign padded = {2'b0, error_q6[candidate], 1'b0};
+
+    for (genvar digit = 0; digit < 9; digit++) begin : g_row
+      logic [46:0] row;
+
+      assign digits[digit] = booth_digit(padded[2 * digit +: 3]);
+      assign row           = booth_row(47'(error_q6[candidate]), digits[digit]) << (2 * digit);
+
+      if (digit == 0) begin : g_bottom
+        assign rows[digit] = row;
+      end else begin : g_upper
+        assign rows[digit] = row | (47'(digits[digit - 1][2]) << (2 * digit - 2));
+      end
+    end
+
+    assign first[1:0]  = compress(rows[0], rows[1], rows[2]);
+    assign first[3:2]  = compress(rows[3], rows[4], rows[5]);
+    assign first[5:4]  = compress(rows[6], rows[7], rows[8]);
+    assign second[1:0] = compress(first[0], first[1], first[2]);
+    assign second[3:2] = compress(first[3], first[4], first[5]);
+    assign third[1:0]  = compress(second[0], second[1], second[2]);
+    assign third[2]    = second[3];
+    assign fourth      = compress(third[0], third[1], third[2]);
 
     always_ff @(posedge clk) begin
       if (valid_q[6]) begin
-        high_square_q7[candidate] <= 15'(18'(high) * 18'(high));
-        cross_q7[candidate]       <= 17'(high) * 17'(signed'({1'b0, low}));
-        low_square_q7[candidate]  <= 16'(low) * 16'(low);
+        square_sum_q7[candidate]   <= fourth[0][30:0];
+        square_carry_q7[candidate] <= fourth[1][30:0];
       end
     end
   end
@@ -257,7 +438,7 @@ module trq_quantizer (
     end
   end
 
-  // Sum the byte products
+  // Add the square rows
   logic [2:0][30:0] square_q8;
   logic [3:0]       qt_div_q8;
   logic [8:0]       booth_one_q8;
@@ -265,24 +446,18 @@ module trq_quantizer (
   logic [8:0]       booth_negative_q8;
 
   for (genvar candidate = 0; candidate < 3; candidate++) begin : g_sum
-    logic [30:0] sum;
-
-    assign sum = {high_square_q7[candidate], 16'b0}
-               + (31'(signed'(cross_q7[candidate])) << 9)
-               + 31'(low_square_q7[candidate]);
-
     always_ff @(posedge clk) begin
       if (valid_q[7]) begin
-        square_q8[candidate] <= sum;
+        square_q8[candidate] <= square_sum_q7[candidate] + square_carry_q7[candidate];
       end
     end
   end
 
   // Recode lambda_inv into radix-4 Booth digits
   // Digit 8 sees only bit 15 of the unsigned operand, so it is 0 or +1.
-  logic [17:0] lambda_padded;
+  logic [18:0] lambda_padded;
 
-  assign lambda_padded = {1'b0, lambda_q7, 1'b0};
+  assign lambda_padded = {2'b0, lambda_q7, 1'b0};
 
   always_ff @(posedge clk) begin
     if (valid_q[7]) begin
@@ -311,16 +486,19 @@ module trq_quantizer (
     logic [2:0][46:0] level_three;
     logic [1:0][46:0] level_four;
 
-    always_comb begin
-      for (int digit = 0; digit < 9; digit++) begin
-        logic [46:0] multiple;
-        multiple = booth_two_q8[digit] ? {15'b0, square_q8[candidate], 1'b0}
-                 : booth_one_q8[digit] ? {16'b0, square_q8[candidate]}
-                 : 47'd0;
-        rows[digit] = (booth_negative_q8[digit] ? ~multiple : multiple) << (2 * digit);
-        if (digit > 0) begin
-          rows[digit][2 * digit - 2] = booth_negative_q8[digit - 1];
-        end
+    for (genvar digit = 0; digit < 9; digit++) begin : g_row
+      logic [46:0] multiple;
+      logic [46:0] row;
+
+      assign multiple = booth_two_q8[digit] ? {15'b0, square_q8[candidate], 1'b0}
+                      : booth_one_q8[digit] ? {16'b0, square_q8[candidate]}
+                      : 47'd0;
+      assign row      = (booth_negative_q8[digit] ? ~multiple : multiple) << (2 * digit);
+
+      if (digit == 0) begin : g_bottom
+        assign rows[digit] = row;
+      end else begin : g_upper
+        assign rows[digit] = row | (47'(booth_negative_q8[digit - 1]) << (2 * digit - 2));
       end
     end
 
@@ -373,19 +551,43 @@ module trq_quantizer (
     end
   end
 
-  // Normalize and saturate
-  logic [2:0][27:0] distortion;
+  // Carry the parity of down to the output select
+  logic [10:5] down_odd_q;
 
-  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_normalize
+  always_ff @(posedge clk) begin
+    if (valid_q[4]) begin
+      down_odd_q[5] <= candidate_down[0];
+    end
+  end
+
+  for (genvar stage = 6; stage <= 10; stage++) begin : g_parity
     always_ff @(posedge clk) begin
-      if (valid_q[10]) begin
-        distortion[candidate] <= saturate(weighted_q10[candidate], qt_div_q10);
+      if (valid_q[stage - 1]) begin
+        down_odd_q[stage] <= down_odd_q[stage - 1];
       end
     end
   end
 
-  assign distortion_zero = distortion[0];
-  assign distortion_down = distortion[1];
-  assign distortion_up   = distortion[2];
+  // Normalize and saturate, order by parity
+  logic [2:0][27:0] normalized;
+  logic [27:0]      distortion_zero_q11;
+  logic [27:0]      distortion_even_q11;
+  logic [27:0]      distortion_odd_q11;
+
+  for (genvar candidate = 0; candidate < 3; candidate++) begin : g_normalize
+    assign normalized[candidate] = saturate(weighted_q10[candidate], qt_div_q10);
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[10]) begin
+      distortion_zero_q11 <= normalized[0];
+      distortion_even_q11 <= down_odd_q[10] ? normalized[2] : normalized[1];
+      distortion_odd_q11  <= down_odd_q[10] ? normalized[1] : normalized[2];
+    end
+  end
+
+  assign distortion_zero = distortion_zero_q11;
+  assign distortion_even = distortion_even_q11;
+  assign distortion_odd  = distortion_odd_q11;
 
 endmodule

@@ -12,8 +12,8 @@ module trq_rate_lookup (
   input  logic             candidate_negative,
 
   input  logic [27:0]      distortion_zero,
-  input  logic [27:0]      distortion_down,
-  input  logic [27:0]      distortion_up,
+  input  logic [27:0]      distortion_even,
+  input  logic [27:0]      distortion_odd,
 
   output logic             row_read,
   output logic [5:0]       row_address,
@@ -59,12 +59,6 @@ module trq_rate_lookup (
         table_entry = row[12 * (5 * state + k) +: 12];
       end
     end
-  endfunction
-
-  function automatic logic [27:0] add_saturate(input logic [27:0] distortion, input logic [12:0] rate);
-    logic [28:0] sum;
-    sum = {1'b0, distortion} + 29'(rate);
-    add_saturate = sum[28] ? METRIC_MAX : sum[27:0];
   endfunction
 
   logic [12:1]       valid_q;
@@ -155,27 +149,73 @@ module trq_rate_lookup (
   end
 
   // Form the branch metrics, ties to the smaller magnitude
-  logic [27:0]      distortion_even;
-  logic [27:0]      distortion_odd;
-  logic [3:0][27:0] sum_zero;
-  logic [3:0][27:0] sum_even;
-  logic [3:0]       even_wins;
+  // Each sum is split at bit 13. Only the 13-bit low part is added per state,
+  // and the high parts of zero and even are compared once to pick the winner
+  // from the two low carries. Each distance of -1, 0, 1 and above 0 has its
+  // own comparator to keep a subtractor off the path. An even sum at or above
+  // METRIC_MAX never wins.
+  localparam logic [14:0] HIGH_MAX = 15'h7FFF;
 
-  assign distortion_even = down_q[11][0] ? distortion_up : distortion_down;
-  assign distortion_odd  = down_q[11][0] ? distortion_down : distortion_up;
+  logic [2:0][27:0] distortions;
+  logic [2:0][14:0] high;
+  logic [2:0][14:0] high_next;
+  logic [2:0]       high_full;
+  logic             high_above;
+  logic             high_same;
+  logic             high_one_above;
+  logic             high_one_below;
+
+  assign distortions = {distortion_odd, distortion_even, distortion_zero};
+
+  for (genvar index = 0; index < 3; index++) begin : g_high
+    assign high[index]      = distortions[index][27:13];
+    assign high_next[index] = high[index] + 15'd1;
+    assign high_full[index] = (high[index] == HIGH_MAX);
+  end
+
+  assign high_above     = high[0] > high[1];
+  assign high_same      = high[0] == high[1];
+  assign high_one_above = !high_full[1] && (high[0] == high_next[1]);
+  assign high_one_below = !high_full[0] && (high[1] == high_next[0]);
 
   for (genvar state = 0; state < 4; state++) begin : g_metric
-    assign sum_zero[state]  = add_saturate(distortion_zero, 13'(rate_zero_q[state]));
-    assign sum_even[state]  = add_saturate(distortion_even, rate_even_q[state]);
-    assign even_wins[state] = sum_even[state] < sum_zero[state];
+    logic [2:0][12:0] rates;
+    logic [2:0][13:0] low;
+    logic [2:0][27:0] metric;
+    logic             high_less;
+    logic             high_equal;
+    logic             even_at_max;
+    logic             even_wins;
+
+    assign rates = {rate_odd_q[state], rate_even_q[state], 13'(rate_zero_q[state])};
+
+    // Add the low parts and saturate
+    for (genvar index = 0; index < 3; index++) begin : g_sum
+      assign low[index]    = {1'b0, distortions[index][12:0]} + {1'b0, rates[index]};
+      assign metric[index] = !low[index][13] ? {high[index], low[index][12:0]}
+                           : high_full[index] ? METRIC_MAX
+                           : {high_next[index], low[index][12:0]};
+    end
+
+    // Compare the high parts with the low carries applied
+    always_comb begin
+      case ({low[1][13], low[0][13]})
+        2'b01:   begin high_less = high_above || high_same;       high_equal = high_one_below; end
+        2'b10:   begin high_less = high_above && !high_one_above; high_equal = high_one_above; end
+        default: begin high_less = high_above;                    high_equal = high_same;      end
+      endcase
+    end
+
+    assign even_at_max = high_full[1] && (low[1][13] || (&low[1][12:0]));
+    assign even_wins   = !even_at_max && (high_less || (high_equal && (low[1][12:0] < low[0][12:0])));
 
     always_ff @(posedge clk) begin
       if (valid_q[11]) begin
-        branch_metric[2 * state]     <= even_wins[state] ? sum_even[state] : sum_zero[state];
-        branch_rate[2 * state]       <= even_wins[state] ? rate_even_q[state] : 13'(rate_zero_q[state]);
-        branch_metric[2 * state + 1] <= add_saturate(distortion_odd, rate_odd_q[state]);
-        branch_rate[2 * state + 1]   <= rate_odd_q[state];
-        branch_pick[state]           <= even_wins[state];
+        branch_metric[2 * state]     <= even_wins ? metric[1] : metric[0];
+        branch_rate[2 * state]       <= even_wins ? rates[1] : rates[0];
+        branch_metric[2 * state + 1] <= metric[2];
+        branch_rate[2 * state + 1]   <= rates[2];
+        branch_pick[state]           <= even_wins;
       end
     end
   end

@@ -38,5 +38,6 @@ one-hot segment and the Booth digits of the slope. The latency is unchanged.
 The worst path before repair is still the trellis loop from the branch
 metrics, which repair closes with sizing. The run's RTL is commit 9c7be3f
 before two equivalence-proved rewrites for Icarus and the definition of one
-Booth bit that read past its vector as zero; synthesis had already tied that
-bit to zero.
+Booth bit that read past its vector as zero. The flow's synthesis ties
+undefined values to zero (setundef -zero), so the netlist is expected to be
+the same; this was not compared.

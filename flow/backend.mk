@@ -1,0 +1,66 @@
+# Granville-TRQ clock tree, routing and hand-off views
+
+# Clock tree
+export HOLD_MARGIN_PS ?= 20
+
+# Routing
+export MIN_CLOCK_LAYER ?= M4
+export GRT_ADJUSTMENT ?= 0.25
+ROUTE_THREADS ?= 8
+
+$(eval $(call stamp,cts,$(COMMON) $(FUNC_SDC) flow/cts.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
+$(eval $(call stamp,grt,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT HOLD_MARGIN_PS))
+$(eval $(call stamp,route,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER))
+$(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
+
+.PHONY: cts grt route finish signoff
+cts: $(OUT_DIR)/6_cts.odb
+grt: $(OUT_DIR)/7_grt.odb
+route: $(OUT_DIR)/8_route.odb
+finish: $(OUT_DIR)/final.gds
+
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_place.odb $(HASH_DIR)/cts
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "clock tree and timing repair"
+	/usr/bin/time -f 'cts %e s %M kB' $(OPENROAD) flow/cts.tcl > $(LOG_DIR)/6_cts.log 2>&1
+	@grep -E '^cts:' $(LOG_DIR)/6_cts.log
+
+$(OUT_DIR)/7_grt.odb: $(OUT_DIR)/6_cts.odb $(HASH_DIR)/grt
+	@echo "global route"
+	ROUTE_STEP=global /usr/bin/time -f 'grt %e s %M kB' $(OPENROAD) flow/route.tcl > $(LOG_DIR)/7_grt.log 2>&1
+	@grep -E '^grt:' $(LOG_DIR)/7_grt.log
+
+# The router takes its thread count from the session
+$(OUT_DIR)/8_route.odb: $(OUT_DIR)/7_grt.odb $(HASH_DIR)/route
+	@echo "detailed route"
+	ROUTE_STEP=detailed /usr/bin/time -f 'route %e s %M kB' \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LOG_DIR)/8_route.log 2>&1
+	@grep -E '^route:' $(LOG_DIR)/8_route.log
+
+# Write each timing model in a session of its own, since with both corners
+# loaded the fast model takes the slow clock-to-output delays.
+$(OUT_DIR)/final.gds: $(OUT_DIR)/8_route.odb $(HASH_DIR)/finish
+	@echo "final database, netlists, parasitics, views and GDS"
+	/usr/bin/time -f 'finish %e s %M kB' $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/9_finish.log 2>&1
+	for corner in ss ff; do \
+	  MODEL_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/9_model_$$corner.log 2>&1; \
+	done
+	$(PYTHON) flow/layout_image.py $(OUT_DIR)/final.def $(REPORT_DIR)/final.png > $(LOG_DIR)/9_image.log 2>&1
+	$(PYTHON) flow/stream_gds.py $(OUT_DIR)/final.def $@.new \
+	  > $(LOG_DIR)/9_gds.log 2>&1
+	mv $@.new $@
+	@grep -E '^(finish|gds):' $(LOG_DIR)/9_finish.log $(LOG_DIR)/9_gds.log
+
+# Sign-off: build to GDS, then every check. Each step runs even when an
+# earlier one fails, and the target fails at the end if any did.
+ifeq ($(filter flow/checks.mk,$(MAKEFILE_LIST)),)
+include flow/checks.mk
+endif
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory finish || failed="$$failed flow"; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: flow, signoff and own checks passed"

@@ -1,0 +1,40 @@
+# Project checks beside signoff
+
+FINAL_DB ?= $(OUT_DIR)/final.odb
+FINAL_NETLIST ?= $(OUT_DIR)/final.v
+FINAL_SPEF ?= $(OUT_DIR)/final.spef
+SCAN_CHAIN_LIST ?= $(OUT_DIR)/scan_chains.txt
+CHECK_THREADS ?= 4
+CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
+CHECK_ENV := FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
+  SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(or $(PYTHON),python3)
+
+OWN_CHECKS := check-reset-x check-scan-shift check-slvt-share check-utilization check-clock-tree check-power
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, even after a miss, and fail at the end if any missed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all $(words $(OWN_CHECKS)) passed"
+
+check-reset-x:
+	$(CHECK_ENV) scripts/check_reset_x.sh design.json build/checks/reset_x
+
+check-scan-shift:
+	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/scan_shift scripts/check_scan_shift.sh
+
+check-slvt-share:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_slvt_share.tcl
+
+check-utilization:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+
+check-clock-tree:
+	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/clock_tree scripts/check_clock_tree.sh
+
+check-power:
+	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/power scripts/check_power.sh

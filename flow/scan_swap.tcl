@@ -1,0 +1,67 @@
+# Granville-TRQ scan flip-flop swap
+source flow/common.tcl
+
+load_stage $out_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Read the synchronizer stages that stay plain flip-flops
+set excluded [dict create]
+set names [open $out_dir/1_synth_scan_exclude.txt]
+while {[gets $names line] >= 0} {
+  if {[regexp {^[^/]+/(\S+)$} [string trim $line] -> name]} {
+    dict set excluded [string map {\\ {}} $name] 1
+  }
+}
+close $names
+if {[dict size $excluded] == 0} {
+  stop "no synchronizer flip-flops listed"
+}
+
+set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Swap each flip-flop for the scan cell. SDFHx1 has the same CLK, D and QN
+# pins, so the functional netlist keeps its polarity. Each instance is
+# created again under its own name, since the masters differ in pins.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match DFFHQNx*_ASAP7_75t_L $master]} continue
+  set name [$inst getName]
+  if {[dict exists $excluded [string map {\\ {}} $name]]} {
+    incr kept
+    continue
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+if {$kept != [dict size $excluded]} {
+  stop "found $kept of [dict size $excluded] listed synchronizer flip-flops"
+}
+puts "scan: $swapped flip-flops swapped to $::env(SCAN_CELL), $kept synchronizer stages kept"
+
+# Put every clock gate's test enable on scan_en
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    puts "scan: test enable of [$inst getName] moved to scan_en"
+  }
+  incr gates
+}
+puts "scan: $gates clock gates with SE on scan_en"
+
+save_stage 3_scan

@@ -1,0 +1,66 @@
+# Standard-cell power from one testbench run
+source scripts/corner_liberty.tcl
+
+set test $::env(POWER_TEST)
+set vcd_file $::env(POWER_VCD)
+set db_file $::env(FINAL_DB)
+set spef_file $::env(FINAL_SPEF)
+set sdc_file constraints/granville_trq.func.sdc
+
+foreach file [list $db_file $sdc_file $vcd_file] {
+  if {![file readable $file]} {
+    puts "FAIL power $test: $file not found"
+    exit 1
+  }
+}
+if {$spef_file ne "placement" && ![file readable $spef_file]} {
+  puts "FAIL power $test: $spef_file not found"
+  exit 1
+}
+
+# Load the layout at the typical corner with the functional constraints.
+# Before the clock tree is built, the clocks stay ideal: an unbuffered clock
+# net has a slew of several nanoseconds, and the flip-flops' internal power
+# tables, read that far out, give several times their real figure.
+puts "power $test: reading $db_file"
+read_corner_liberty tt
+read_db $db_file
+set ::clock_tree_built [expr {$spef_file ne "placement"}]
+read_sdc $sdc_file
+if {$spef_file eq "placement"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "power $test: note: parasitics estimated from placement, ideal clocks, no clock tree"
+} else {
+  read_spef $spef_file
+}
+
+# Annotate the activity of the window
+puts "power $test: reading $vcd_file"
+read_vcd -scope trq_power_tb/bench/dut $vcd_file
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+set annotated 0
+set unannotated 0
+foreach {-> source count} [regexp -all -inline -line {^\s*(\S+)\s+(\d+)\s*$} $annotation] {
+  if {$source eq "unannotated"} {
+    incr unannotated $count
+  } else {
+    incr annotated $count
+  }
+}
+set pins [expr {$annotated + $unannotated}]
+set annotated_pct [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
+
+# Split the power into standard cells and macros
+report_power
+set power [sta::design_power [sta::cmd_scene]]
+set total_mw [expr {1000.0 * [lindex $power 3]}]
+set macro_mw [expr {1000.0 * [lindex $power 19]}]
+set pad_mw [expr {1000.0 * [lindex $power 23]}]
+set cell_mw [expr {$total_mw - $macro_mw - $pad_mw}]
+puts [format "power %s: standard cells %.3f mW, macros by their Liberty %.3f mW, %.1f%% of pins annotated" $test \
+  $cell_mw $macro_mw $annotated_pct]
+puts [format "power_figures %s %.4f %.4f" $test $cell_mw $annotated_pct]

@@ -91,7 +91,12 @@ module trq_traceback (
 
   always_ff @(posedge clk) begin
     if (walking_q) begin
-      result_levels[48 * step_q +: 48] <= walk_level;
+      // Decode the step with constant selects, as in trq_trellis
+      for (int step = 0; step < 4; step++) begin
+        if (step_q == 2'(step)) begin
+          result_levels[48 * step +: 48] <= walk_level;
+        end
+      end
     end
   end
 

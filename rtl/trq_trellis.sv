@@ -88,7 +88,13 @@ module trq_trellis (
   // Store survivors, one bank per group
   always_ff @(posedge clk) begin
     if (branch_valid) begin
-      survivor[{survivor_bank, branch_position} * 20 +: 20] <= {branch_down, branch_negative, decision, pick};
+      // Decode the entry with constant selects. Yosys rewrites an indexed
+      // part-select write into a form that Verilator then drops.
+      for (int entry = 0; entry < 32; entry++) begin
+        if ({survivor_bank, branch_position} == 5'(entry)) begin
+          survivor[20 * entry +: 20] <= {branch_down, branch_negative, decision, pick};
+        end
+      end
     end
   end
 

@@ -316,12 +316,13 @@ The lead covers the registered ``in_ready`` and the input's own stages, so at
 the sustained rate a header is never held back by a slot that is about to
 free. ``ADMIT`` is 2 x ``ENGINES`` by default and at most 64.
 
-At the default ``ADMIT`` and ``ENGINES`` = 2, back-to-back headers at cycles
-0, 3, 6 and 9 start their forward passes at 16, 19, 32 and 35. The third group
-is the worst case: its beat 1 leaves at cycle 57, 51 cycles after its header.
-The fifth header cannot be accepted before group 0 releases its slot at cycle
-28, so its wait is shorter. This leaves 5 cycles of the 56-cycle limit as
-margin.
+At the default ``ADMIT`` and ``ENGINES`` = 2, with the planned schedule,
+back-to-back headers at cycles 0, 3, 6 and 9 start their forward passes at 16,
+19, 32 and 35. The third group is the worst case: its beat 1 leaves 51 cycles
+after its header. The fifth header cannot be accepted before group 0 releases
+its slot, so its wait is shorter. The cycle model (model/schedule.py) gives
+these figures, and the RTL's longer front end and output add four cycles to
+them (section Latency budget).
 
 At ``ENGINES`` = 2 the engines together take one group every 8 cycles, which
 is the sustained rate. A larger ``ADMIT`` lets the input RAMs absorb long
@@ -331,9 +332,10 @@ engine free.
 Latency budget
 ~~~~~~~~~~~~~~
 
-The RTL's schedule differs from the planned one only at the output, which
-needs four cycles from a result to beat 0 at the port. A group that finds
-its engine free therefore sends beat 1 in cycle 42.
+The RTL's schedule differs from the planned one in two places. The front end
+needs 12 stages instead of 10 to close at 800 MHz, and the output needs four
+cycles from a result to beat 0 at the port. A group that finds its engine
+free therefore sends beat 1 in cycle 44 by this schedule.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +345,22 @@ its engine free therefore sends beat 1 in cycle 42.
    * - header, beats 1 and 2, ``lambda_inv``, input RAM write and read,
        ``group_load``
      - 0 to 5
-   * - front end and rate lookup (10 stages)
-     - 6 to 15
+   * - front end and rate lookup (12 stages)
+     - 6 to 17
    * - forward pass, 16 coefficients
-     - 16 to 31
+     - 18 to 33
    * - traceback and ``result_valid``
-     - 32 to 37
+     - 34 to 39
    * - result staging, bank write, bank read, ``out_data`` loaded
-     - 38 to 40
+     - 40 to 42
    * - beats 0, 1 and 2 at the port
-     - 41 to 43
+     - 43 to 45
 
-In a burst at the default ``ADMIT`` the third group waits 16 cycles for its
-engine, and the testbench's ``latency`` run measures 53 cycles at most. The
-remaining 3 cycles of the 56-cycle limit are the margin for further pipeline
-stages in the front end.
+The slot release stays at forward-pass position 3, so the sustained interval
+is still 8.0 cycles. In a burst at the default ``ADMIT`` the third group waits
+for its engine, and the testbench's ``latency`` run measures 55 cycles at
+most, against the 56-cycle limit. No further stage can be added on this path
+without raising the limit or shortening another step.
 
 Clocks and resets
 -----------------

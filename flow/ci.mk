@@ -1,7 +1,7 @@
 # Granville-TRQ continuous integration
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-model
 

@@ -1930,6 +1930,16 @@ module granville_trq_tb;
     reg_write(A_ERRORS, 32'd3);
     reg_expect(A_ERRORS, 32'd0);
     check_idle_status();
+
+    // Access the registers in test mode, where the reset ports bypass their
+    // synchronizers and must leave the bridge out of reset
+    scan_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    reg_expect(A_ID, 32'h4754_5202);
+    reg_expect(A_ERRORS, 32'd0);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    note("register access in test mode checked");
   endtask
 
   // ------------------------------------------------------------------

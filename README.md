@@ -17,26 +17,35 @@ edge, and the two rate RAMs in the centre column.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, placed | 1,250 ps, WNS no worse than -62 ps | WNS -2.1 ps, TNS -6.9 ps | r03, 2f22141 |
-| Core clock, routed with extracted parasitics, SS and FF | WNS and hold 0 | not yet routed | |
-| Sustained rate at 2 engines | at most 8.0 cycles a group | see the bench table below | |
-| Latency, header to output beat 1 | at most 56 cycles | see the bench table below | |
-| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 99,501 after synthesis | r03, 2f22141 |
-| Utilization at the floorplan | 56% | 55.9% on a 239.8 x 159.8 um core | r03, 2f22141 |
-| SLVT share | at most 28% | 1.0% placed | r03, 2f22141 |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | signoff bench, 21359dc |
+| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | signoff bench, 21359dc |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, control draw passed | signoff mutants, 21359dc |
+| Coverage | 90% of lines and branches | passed | signoff coverage, 21359dc |
+| Core clock, SS 0.63 V 100 C, placed | 1,250 ps, WNS no worse than -62 ps | WNS -0.2 ps, TNS -0.2 ps | r05, 9c7be3f |
+| Core clock after the clock tree | setup at SS, hold at FF | setup WNS +0.1 ps, hold WNS +13.9 ps | r04, on r03's placement |
+| Core clock, routed, extracted, both corners | WNS and hold 0 | not yet measured | |
+| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 100,136 after synthesis | r05, 9c7be3f |
+| Utilization at the floorplan | 56% | 56.05% on a 240.6 x 160.4 um core | r05, 9c7be3f |
+| SLVT share | at most 28% | 0.6% placed | r05, 9c7be3f |
 | Static IR drop | 3% per rail | not yet run | |
 | Idle power | at most 15% of full load | 14.2% (estimate, placed, ideal clocks) | own check on r02's database |
 | Quarter-rate power | at most 40% of full load | 38.2% (estimate, placed, ideal clocks) | own check on r02's database |
 
+The bench, coverage and mutant figures come from `signoff run --only
+design,bench,coverage,mutants`. Power estimates rest on a typical-only SRAM
+model and a placed database without a clock tree.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
-vectors, the RTL at full size, and placement at SS within 5% of the period
-(run r03).
+vectors, the RTL at full size, the testbench with its sustained rate, latency,
+coverage and mutant bars, and placement at SS within 5% of the period (runs
+r03 and r05).
 
-Open: the clock tree, routing, GDS and a whole `signoff` run; the power and
-IR figures on a routed database; and the items listed in `signoff/pending`.
-The block is not signed off.
+Open: routing, GDS and a whole `signoff` run; routed timing at both corners;
+the power and IR figures on a routed database; and every item in
+`signoff/pending`. The block is not signed off, and RTL freeze has not been
+declared.
 
 ## Using the repository
 
@@ -49,9 +58,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/granville_trq.toml --only lock,design,bench`,
-the reference model's self-test, and the flow through global placement with
-`signoff run --early` on the placed database and the floorplan check.
+It runs the reference model's self-test and cycle model, `signoff run
+signoff/granville_trq.toml --only lock,design,bench,coverage,mutants`, and the
+flow through global placement and scan stitching, with a search for
+constraints that match nothing, `signoff run --early` on the placed database
+and the floorplan check (scripts/check_floorplan.tcl).
 
 | Command | Does |
 |---|---|

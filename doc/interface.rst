@@ -174,8 +174,9 @@ with ``in_first`` low.
      - signed level at position i, i = 8 to 15
 
 All other header bits are ignored. A ``qo`` or ``qt`` above 51 is clamped to
-51, counted in ``HEADER_ERRORS``, sets ``ERRORS.header`` and is flagged in the
-result.
+51 and flagged in the result. When the group's beat 2 is taken, it is counted
+in ``HEADER_ERRORS`` and sets ``ERRORS.header``. An abandoned group is not
+counted.
 
 Framing
 ~~~~~~~
@@ -209,8 +210,8 @@ beat is still transferred (``in_ready`` was high).
 ``in_ready`` is high while the input expects beat 1 or 2. While it expects a
 header, ``in_ready`` is high only if fewer than ``CTRL.admit`` groups hold an
 admission slot and the engine that will take the next group (group k goes to
-engine k mod ``ENGINES``, counting admitted groups from reset) has no stall
-request. ``in_ready`` is low during a core reset.
+engine k mod ``ENGINES``, counting complete groups from reset) has no stall
+request. An abandoned group is not counted. ``in_ready`` is low during a core reset.
 
 Group output beats
 ------------------
@@ -454,7 +455,8 @@ First transfer after a reset
      - ``in_ready`` is high by the fourth ``clk`` cycle
    * - ``rst_n`` rises
      - fullness
-     - a word in the fourth ``clk`` cycle or later is taken
+     - a word in the fourth ``clk`` cycle or later is taken; an earlier one
+       may be taken or dropped
    * - ``rst_n`` rises
      - APB
      - a transfer whose request reaches the ``clk`` side from the fourth

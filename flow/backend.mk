@@ -30,10 +30,9 @@ $(OUT_DIR)/7_grt.odb: $(OUT_DIR)/6_cts.odb $(HASH_DIR)/grt
 	ROUTE_STEP=global /usr/bin/time -f 'grt %e s %M kB' $(OPENROAD) flow/route.tcl > $(LOG_DIR)/7_grt.log 2>&1
 	@grep -E '^grt:' $(LOG_DIR)/7_grt.log
 
-# The router takes its thread count from the session
 $(OUT_DIR)/8_route.odb: $(OUT_DIR)/7_grt.odb $(HASH_DIR)/route
 	@echo "detailed route"
-	ROUTE_STEP=detailed /usr/bin/time -f 'route %e s %M kB' \
+	NUM_THREADS=$(ROUTE_THREADS) ROUTE_STEP=detailed /usr/bin/time -f 'route %e s %M kB' \
 	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LOG_DIR)/8_route.log 2>&1
 	@grep -E '^route:' $(LOG_DIR)/8_route.log
 

@@ -162,6 +162,8 @@ foreach {pin net_name} $ram_pins {
   puts [format "cts: %s clock on %s, %.1f um from its buffer" [plain_name $ram] [$best getName] \
     [microns $best_distance]]
 }
+
+# Bar LVT again for repair
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
@@ -180,6 +182,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Report and save
 report_corner_timing cts
 report_gating_slack cts
 tee -quiet -file $report_dir/cts_cell_usage.txt {report_cell_usage}

@@ -51,9 +51,13 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 puts "finish: wrote final.v, final_physical.v, final.sdc and $design.lef"
 
 # Extract for the power check and the timing models
+file delete $out_dir/final.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/final.spef
+if {![file exists $out_dir/final.spef]} {
+  stop "extraction wrote no final.spef"
+}
 puts "finish: wrote final.spef"
 
 # Report the area

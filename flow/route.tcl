@@ -102,9 +102,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Route with the guides of the global route
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) -top_routing_layer $::env(MAX_SIGNAL_LAYER) \
-    -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
   # Fill the rows. Only the plain fillers are used, since decap cells placed
   # after routing can break spacing to the wires.

@@ -50,7 +50,9 @@ def main():
     output.dbu = layout.dbu
     output_top = output.create_cell(top.name)
     output_top.copy_tree(top)
-    output.write(gds_path)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    output.write(gds_path, save_options)
     print(f"gds: wrote {gds_path}")
 
 

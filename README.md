@@ -27,6 +27,7 @@ edge, and the two rate RAMs in the centre column.
 | Cells | 100,000 planned (1.5 times for the synthesized netlist) | 100,136 after synthesis | r05, 9c7be3f |
 | Utilization at the floorplan | 56% | 56.05% on a 240.6 x 160.4 um core | r05, 9c7be3f |
 | SLVT share | at most 28% | 0.6% placed | r05, 9c7be3f |
+| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | scripts/check_reset_x.sh, 8df96d0 |
 | Static IR drop | 3% per rail | not yet run | |
 | Idle power | at most 15% of full load | 14.2% (estimate, placed, ideal clocks) | own check on r02's database |
 | Quarter-rate power | at most 40% of full load | 38.2% (estimate, placed, ideal clocks) | own check on r02's database |
@@ -67,6 +68,8 @@ and the floorplan check (scripts/check_floorplan.tcl).
 | Command | Does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
+| `make cts grt route finish` | clock tree, global and detailed routing, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it takes hours and runs outside CI, and has not yet been run whole |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |

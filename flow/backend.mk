@@ -10,7 +10,7 @@ ROUTE_THREADS ?= 8
 
 $(eval $(call stamp,cts,$(COMMON) $(FUNC_SDC) flow/cts.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
 $(eval $(call stamp,grt,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT HOLD_MARGIN_PS))
-$(eval $(call stamp,route,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER))
+$(eval $(call stamp,route,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route finish signoff

@@ -35,6 +35,9 @@ export BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_R A Y
 
 # Floorplan
 export CORE_UTILIZATION := 56
+# Outline fixed at RTL freeze from 56% of the core at 3:2
+export CORE_WIDTH := 240.624
+export CORE_HEIGHT := 160.380
 export CORE_ASPECT := 1.5
 export CORE_MARGIN := 1.08
 export MACRO_HALO := 2.16

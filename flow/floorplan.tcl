@@ -24,6 +24,14 @@ set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 
 # Keep the core to whole pairs of rows and whole groups of four sites
 set core_height [expr {0.54 * round(sqrt($core_target / $::env(CORE_ASPECT)) / 0.54)}]
 set core_width [expr {0.216 * round($core_height * $::env(CORE_ASPECT) / 0.216)}]
+
+# Use the outline fixed at RTL freeze, and report the one that 56% would give
+puts [format "floorplan: %.0f%% would give a core of %.3f x %.3f um" \
+  $::env(CORE_UTILIZATION) $core_width $core_height]
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

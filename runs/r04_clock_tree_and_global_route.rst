@@ -53,5 +53,34 @@ leaf clusters of the tree would shorten the list, and was not tried.
      -
      - 0
 
-Detailed routing started from this database. The tree stage took 23 minutes
-and global routing with repair 19 minutes at eight threads.
+The tree stage took 23 minutes and global routing with repair 19 minutes at
+eight threads. Clock insertion delay at SS was 388 to 528 ps on ``clk`` (the
+RAM clock pins latest, 140 ps of skew including them) and 100 to 117 ps on
+``apb_clk``.
+
+Detailed routing
+----------------
+
+Detailed routing (signals on M2 to M7, clocks on M4 to M7, seven threads)
+started from this database at 03:58 and had not finished when this pass
+ended::
+
+    [INFO DRT-0199]   Number of violations = 38194.
+    Completing 90% with 13535 violations.
+
+Iteration 0 took 23 minutes and left 38,194 markers, mostly end-of-line
+keep-outs and shorts on M2; iteration 1 was at 13,535 at 90%. The router used
+34 GB of the machine's 47. Routing usage after global route was 50.9% on M2
+and 12% on M5, so the next run should move demand off M2 and M3 with larger
+global-route adjustments there, judged at global route before detailed
+routing starts again.
+
+Two faults of the flow were found here and are open:
+
+- ``scan_en`` is one unbuffered net of 9,847 pins (GRT-0281, DRT-0120). Both
+  modes hold it by case analysis, so placement repair never buffers it. It
+  needs a buffer tree at placement.
+- Hold repair at the tree stopped short of its 20 ps margin (RSZ-0064).
+
+No routed database, GDS, routed timing or whole sign-off run came out of this
+pass.

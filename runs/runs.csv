@@ -4,3 +4,4 @@ r02,a4cfd4e,placement,-130.5,-82.9,,,,13162,114203,first placement with repair a
 r03,2f22141,placement,-2.1,-0.007,,,,12071,99501,front end and rate control rebalanced; trellis first-step select moved; non-timing-driven global placement
 r05,9c7be3f,placement,-0.2,-0.0002,,,,12294,100136,carry-save front end, rate lookup and rate control; non-timing-driven global placement
 r04,c478af6,global route,-2.3,-0.005,19.4,0,,14382,120130,clock tree and global route on r03's placement; 13464 hold buffers
+r04,c478af6,detailed route (stopped),,,,,13535,14423,120567,iteration 1 at 90% with 13535 router markers when the pass ended; scan_en unbuffered

@@ -23,7 +23,8 @@ edge, and the two rate RAMs in the centre column.
 | Coverage | 90% of lines and branches | passed | signoff coverage, 21359dc |
 | Core clock, SS 0.63 V 100 C, placed | 1,250 ps, WNS no worse than -62 ps | WNS -0.2 ps, TNS -0.2 ps | r05, 9c7be3f |
 | Core clock after the clock tree | setup at SS, hold at FF | setup WNS +0.1 ps, hold WNS +13.9 ps | r04, on r03's placement |
-| Core clock, routed, extracted, both corners | WNS and hold 0 | not yet measured | |
+| Core clock after global route | setup at SS, hold at FF | setup WNS -2.3 ps, hold WNS +19.4 ps, overflow 0 | r04, on r03's placement |
+| Core clock, routed, extracted, both corners | WNS and hold 0 | not yet measured (routing unfinished) | |
 | Cells | 100,000 planned (1.5 times for the synthesized netlist) | 100,136 after synthesis | r05, 9c7be3f |
 | Utilization at the floorplan | 56% | 56.05% on a 240.6 x 160.4 um core | r05, 9c7be3f |
 | SLVT share | at most 28% | 0.6% placed | r05, 9c7be3f |
@@ -40,13 +41,23 @@ model and a placed database without a clock tree.
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL at full size, the testbench with its sustained rate, latency,
-coverage and mutant bars, and placement at SS within 5% of the period (runs
-r03 and r05).
+coverage and mutant bars, placement at SS within 5% of the period (runs r03
+and r05), and the clock tree and global route with setup and hold met at
+their estimates and no overflow (run r04).
 
-Open: routing, GDS and a whole `signoff` run; routed timing at both corners;
-the power and IR figures on a routed database; and every item in
-`signoff/pending`. The block is not signed off, and RTL freeze has not been
-declared.
+Open: detailed routing (run r04 stopped in its second router iteration with
+13,535 markers), GDS from a routed database, routed timing at both corners, a
+whole `signoff` run, the power and IR figures on a routed database, an
+unbuffered `scan_en` net of 9,847 pins, and every item in `signoff/pending`.
+The block is not signed off.
+
+## RTL freeze
+
+The RTL is frozen as of commit c3be80d, and its last change is 720780e. 56% utilization of the core, macros
+included, at a ratio of 3:2 gives a core of 240.624 x 160.380 um and a die of
+242.784 x 162.540 um, and flow/config.mk fixes that outline. A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
 
 ## Using the repository
 

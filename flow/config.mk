@@ -63,6 +63,8 @@ export SCAN_CHAINS := 16
 
 # Placement
 export PLACE_DENSITY := 0.60
-export GPL_TIMING_DRIVEN ?= 1
+# Timing-driven global placement took 35 to 46 minutes at eight threads; run
+# r05 reached -0.2 ps of placed slack at SS without it
+export GPL_TIMING_DRIVEN ?= 0
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_L
 export SLVT_LIMIT_PCT := 28

@@ -5,11 +5,26 @@ load_stage $out_dir/4_stitched.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Buffer every port. The test inputs are held by case analysis in both
+# modes, which keeps buffering and repair off their nets: free them here, so
+# that they get a buffer too and scan_en's load of one pin on each scan
+# flip-flop gets a buffer tree from repair_design. scan_en stays free in the
+# later stages (flow/corners.tcl); scan_mode is held again after repair.
+# scan_en is constant in functional mode and is timed against the 10 ns
+# shift period in shift mode, so the flow, which times the functional
+# period, leaves out its setup and keeps its hold.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -setup -from [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Repair slew, capacitance and fanout in RVT
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
+set_case_analysis 0 [get_ports scan_mode]
+set scan_en_loads [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+puts "place: scan_en port net has $scan_en_loads pins after buffering"
 estimate_parasitics -placement
 
 # Repair setup with SLVT available

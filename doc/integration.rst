@@ -58,7 +58,8 @@ Hold ``scan_mode`` and ``scan_en`` low in functional use. For scan, raise
 are clocked by ``clk`` and chain 15 by ``apb_clk``. Every stage of a chain
 inverts, because the scan flip-flop has only an inverted output, so a chain
 of odd length delivers its pattern inverted. The chain lengths and their
-flip-flops are written by the flow to build/granville_trq/scan_chains.txt.
+flip-flops, in their final order after the clock tree, are written by the
+flow to build/granville_trq/6_scan_chains.txt.
 
 Power
 -----

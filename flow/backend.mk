@@ -1,22 +1,32 @@
 # Granville-TRQ clock tree, routing and hand-off views
 
-# Clock tree
-export HOLD_MARGIN_PS ?= 20
+# Clock tree. The hold margin covers the step from placement estimates to
+# extracted wires and a few ps of flat timing at the top; the 20 ps of run
+# r04 took 13,464 hold buffers and still stopped short (RSZ-0064).
+export HOLD_MARGIN_PS ?= 10
 
-# Routing
+# Routing. Global-route capacity taken off each layer: r04, at 0.25 on every
+# layer, used 51% of M2 and 12% of M5, and the detailed router's markers were
+# mostly on M2, so demand is moved up from M2 and M3.
 export MIN_CLOCK_LAYER ?= M4
-export GRT_ADJUSTMENT ?= 0.25
+export GRT_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 ROUTE_THREADS ?= 8
 
-$(eval $(call stamp,cts,$(COMMON) $(FUNC_SDC) flow/cts.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
-$(eval $(call stamp,grt,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT HOLD_MARGIN_PS))
-$(eval $(call stamp,route,$(COMMON) $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
+# Timing ECO on extracted wires. Its margin is the step from the flow's
+# extraction to sign-off's.
+export ECO_HOLD_MARGIN_PS ?= 3
+
+$(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
+$(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))
+$(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
-.PHONY: cts grt route finish signoff
+.PHONY: cts grt route eco finish signoff
 cts: $(OUT_DIR)/6_cts.odb
 grt: $(OUT_DIR)/7_grt.odb
 route: $(OUT_DIR)/8_route.odb
+eco: $(OUT_DIR)/8_eco.odb
 finish: $(OUT_DIR)/final.gds
 
 $(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_place.odb $(HASH_DIR)/cts
@@ -36,9 +46,15 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/7_grt.odb $(HASH_DIR)/route
 	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LOG_DIR)/8_route.log 2>&1
 	@grep -E '^route:' $(LOG_DIR)/8_route.log
 
+$(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco
+	@echo "timing ECO"
+	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f 'eco %e s %M kB' \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/8_eco.log 2>&1
+	@grep -E '^eco:' $(LOG_DIR)/8_eco.log
+
 # Write each timing model in a session of its own, since with both corners
 # loaded the fast model takes the slow clock-to-output delays.
-$(OUT_DIR)/final.gds: $(OUT_DIR)/8_route.odb $(HASH_DIR)/finish
+$(OUT_DIR)/final.gds: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/finish
 	@echo "final database, netlists, parasitics, views and GDS"
 	/usr/bin/time -f 'finish %e s %M kB' $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/9_finish.log 2>&1
 	for corner in ss ff; do \

@@ -3,7 +3,7 @@
 FINAL_DB ?= $(OUT_DIR)/final.odb
 FINAL_NETLIST ?= $(OUT_DIR)/final.v
 FINAL_SPEF ?= $(OUT_DIR)/final.spef
-SCAN_CHAIN_LIST ?= $(OUT_DIR)/scan_chains.txt
+SCAN_CHAIN_LIST ?= $(OUT_DIR)/6_scan_chains.txt
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_ENV := FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \

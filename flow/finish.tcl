@@ -33,7 +33,7 @@ if {[info exists ::env(MODEL_CORNER)]} {
 }
 
 read_kit
-read_db $out_dir/8_route.odb
+read_db $out_dir/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_flow_parasitics
@@ -58,7 +58,13 @@ write_spef $out_dir/final.spef
 if {![file exists $out_dir/final.spef]} {
   stop "extraction wrote no final.spef"
 }
-puts "finish: wrote final.spef"
+set spef [open $out_dir/final.spef]
+set spef_nets [llength [regexp -all -inline -line {^\*D_NET } [read $spef]]]
+close $spef
+if {$spef_nets == 0} {
+  stop "final.spef holds no net, so the database was not routed"
+}
+puts "finish: wrote final.spef with $spef_nets nets"
 
 # Report the area
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 netlist=${FINAL_NETLIST:-build/granville_trq/final.v}
-chain_list=${SCAN_CHAIN_LIST:-build/granville_trq/scan_chains.txt}
+chain_list=${SCAN_CHAIN_LIST:-build/granville_trq/6_scan_chains.txt}
 out_dir=${CHECK_OUT_DIR:-build/checks/scan_shift}
 python=${PYTHON_EXE:-python3}
 lib_dir=${PLATFORM_DIR:?PLATFORM_DIR is not set}/lib/NLDM

@@ -1,0 +1,107 @@
+# Granville-TRQ timing ECO on the routed database
+#
+# Reads the routed database with its extracted parasitics at both corners.
+# Where setup at SS and hold at FF are met, the database passes on
+# unchanged. Otherwise one round repairs them: existing cells are locked,
+# the repair adds or resizes cells, only those are legalized, the wires of
+# every net whose pins changed are removed, and the global and detailed
+# routers route those nets again. The round then extracts and reports.
+source flow/corners.tcl
+
+load_routing_stage $out_dir/8_route.odb
+set block [ord::get_db_block]
+read_spef -corner ss $out_dir/8_route.spef
+read_spef -corner ff $out_dir/8_route.spef
+report_corner_timing eco_before
+
+set setup [sta::worst_slack -scene ss -max]
+set hold [sta::worst_slack -scene ff -min]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: setup and hold met on extracted wires, database unchanged"
+  save_stage 8_eco
+  exit
+}
+
+# Record every cell and its master, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets whose pins changed: every net of a new or resized cell
+set touched [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $master} {
+    incr resized
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+save_stage 8_eco
+
+set drc [open $report_dir/eco_drc.rpt]
+set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
+close $drc
+puts "eco: $markers DRC markers from the router"
+
+# Time the patched block on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/8_eco.spef
+read_spef -corner ss $out_dir/8_eco.spef
+read_spef -corner ff $out_dir/8_eco.spef
+report_corner_timing eco
+report_gating_slack eco

@@ -68,11 +68,16 @@ proc snap {value step} {
   return [expr {$step * round($value / $step)}]
 }
 
-set stack_bottom [snap [expr {$middle - $ram_height}] $grid]
-foreach inst $input_rams y [list [expr {$stack_bottom + $ram_height}] $stack_bottom] {
+# The two RAMs of a stack stand at least a halo apart. Abutted, as in run
+# r06, the upper RAM's rd_out[0] pin, 0.048 um above its lower edge, had no
+# way out on M4 that kept its spacing to the lower RAM, and left one router
+# marker in each stack.
+set stack_pitch [expr {$grid * ceil(($ram_height + $::env(MACRO_HALO)) / $grid)}]
+set stack_bottom [snap [expr {$middle - ($stack_pitch + $ram_height) / 2}] $grid]
+foreach inst $input_rams y [list [expr {$stack_bottom + $stack_pitch}] $stack_bottom] {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
 }
-foreach inst $output_rams y [list [expr {$stack_bottom + $ram_height}] $stack_bottom] {
+foreach inst $output_rams y [list [expr {$stack_bottom + $stack_pitch}] $stack_bottom] {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $ram_width}] $y] -orientation R0
 }
 

@@ -75,6 +75,16 @@ foreach first $all_rams {
   }
 }
 
+# The RAMs of each edge stack stand at least a halo apart, so that the pins
+# next to the other RAM can be reached
+foreach stack [list $input_rams $output_rams] {
+  set lower [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $stack] 0]
+  set upper [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $stack] end]
+  set gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  result "stack gap [$upper getName]" [expr {$gap >= $::env(MACRO_HALO)}] \
+    [format "%.3f um above [$lower getName], at least $::env(MACRO_HALO)" $gap]
+}
+
 foreach inst $input_rams {
   set box [$inst getBBox]
   result "west [$inst getName]" [expr {[$inst getOrient] eq "MY" && [$box xMin] == [$core xMin]}] \

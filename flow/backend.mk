@@ -19,6 +19,7 @@ export ECO_HOLD_MARGIN_PS ?= 3
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
+$(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
 $(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
@@ -40,10 +41,14 @@ $(OUT_DIR)/7_grt.odb: $(OUT_DIR)/6_cts.odb $(HASH_DIR)/grt
 	ROUTE_STEP=global /usr/bin/time -f 'grt %e s %M kB' $(OPENROAD) flow/route.tcl > $(LOG_DIR)/7_grt.log 2>&1
 	@grep -E '^grt:' $(LOG_DIR)/7_grt.log
 
-$(OUT_DIR)/8_route.odb: $(OUT_DIR)/7_grt.odb $(HASH_DIR)/route
+$(OUT_DIR)/8_drt.odb: $(OUT_DIR)/7_grt.odb $(HASH_DIR)/route
 	@echo "detailed route"
 	NUM_THREADS=$(ROUTE_THREADS) ROUTE_STEP=detailed /usr/bin/time -f 'route %e s %M kB' \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LOG_DIR)/8_route.log 2>&1
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl > $(LOG_DIR)/8_drt.log 2>&1
+
+$(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_drt.odb $(HASH_DIR)/fill
+	@echo "fill, extraction and routed timing"
+	/usr/bin/time -f 'fill %e s %M kB' $(OPENROAD) flow/fill.tcl > $(LOG_DIR)/8_route.log 2>&1
 	@grep -E '^route:' $(LOG_DIR)/8_route.log
 
 $(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco

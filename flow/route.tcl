@@ -34,31 +34,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
 } else {
   load_routing_stage $out_dir/7_grt.odb
 
-  # Route with the guides of the global route
+  # Route with the guides of the global route, and save the routed database
+  # before anything else can fail
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-  # Fill the rows. Only the plain fillers are used, since decap cells placed
-  # after routing can break spacing to the wires.
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-  check_placement -verbose
-  save_stage 8_route
-
-  # Count the router's markers
-  if {![file exists $report_dir/route_drc.rpt]} {
-    stop "the router wrote no DRC report"
-  }
-  set drc [open $report_dir/route_drc.rpt]
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
-  close $drc
-  puts "route: $markers DRC markers from the router"
-
-  # Time the routed block on extracted wires
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out_dir/8_route.spef
-  read_spef -corner ss $out_dir/8_route.spef
-  read_spef -corner ff $out_dir/8_route.spef
-  report_corner_timing route
-  report_gating_slack route
+  save_stage 8_drt
 }

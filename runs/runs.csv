@@ -5,3 +5,7 @@ r03,2f22141,placement,-2.1,-0.007,,,,12071,99501,front end and rate control reba
 r05,9c7be3f,placement,-0.2,-0.0002,,,,12294,100136,carry-save front end, rate lookup and rate control; non-timing-driven global placement
 r04,c478af6,global route,-2.3,-0.005,19.4,0,,14382,120130,clock tree and global route on r03's placement; 13464 hold buffers
 r04,c478af6,detailed route (stopped),,,,,13535,14423,120567,iteration 1 at 90% with 13535 router markers when the pass ended; scan_en unbuffered
+r06,6439f86,placement,-0.2,-0.0003,,,,13372,101556,ports buffered; scan_en buffer tree; plain global placement; first try without the scan_en setup exclusion was -50.9 ps
+r06,6439f86,clock tree,0.0,0.0,9.3,,,,,chains reordered by clock leaf; 4611 hold buffers (r04: 13464)
+r06,6439f86,global route,-0.2,-0.0002,7.5,0,,14141,109147,per-layer adjustments; 320 more hold buffers
+r06,6439f86,detailed route (failed at fill),,,,,2,,,2 Metal Spacing markers at the abutted RAM stacks; DPL-0050 at fill; no database written

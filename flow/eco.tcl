@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
       dict set touched [$net getName] $net
     }
   }
@@ -88,7 +88,11 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 save_stage 8_eco
 

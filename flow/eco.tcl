@@ -44,20 +44,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup is repaired by sizing, threshold swaps and pin swaps alone: on the
+# detailed-routed database the resizer cannot build a net's tree from the
+# global routes for buffering (RSZ-0074, seen in run r07). Hold is repaired
+# with buffers.
 global_route -start_incremental
 if {$setup < 0} {
-  repair_timing -setup -verbose
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# Nets whose pins changed: every net of a new or resized cell
+# Nets whose pins changed: every net of a new or resized cell. Only those
+# cells are free to move in the legalization.
 set touched [dict create]
 set added 0
 set resized 0
@@ -68,6 +66,7 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[dict get $before $name] ne $master} {
     incr resized
+    $inst setPlacementStatus PLACED
   } else {
     continue
   }
@@ -78,6 +77,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
 puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]

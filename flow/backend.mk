@@ -77,10 +77,12 @@ ifeq ($(filter flow/checks.mk,$(MAKEFILE_LIST)),)
 include flow/checks.mk
 endif
 
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, to be committed.
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory finish || failed="$$failed flow"; \
-	signoff run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: flow, signoff and own checks passed"

@@ -288,13 +288,13 @@ module trq_quantizer (
   // bits. Saturation is found by comparing the candidate against
   // ceil(65535 / LS) instead of from P.
   logic [1:0][11:0] shifted_candidates;
-  logic [1:0][18:0] forward_sum_q5;
-  logic [1:0][18:0] forward_carry_q5;
-  logic [1:0][18:0] reverse_sum_q5;
-  logic [1:0][18:0] reverse_carry_q5;
+  logic [1:0][17:0] forward_sum_q5;
+  logic [1:0][16:0] forward_carry_q5;
+  logic [1:0][15:0] reverse_sum_q5;
+  logic [1:0][14:0] reverse_carry_q5;
   logic [1:0]       saturated_q5;
   logic [15:0]      magnitude_q5;
-  logic [15:0]      saturated_error_q5;
+  logic [14:0]      saturated_error_q5;
   logic [3:0]       qt_div_q5;
   logic [15:0]      lambda_q5;
 
@@ -328,14 +328,16 @@ module trq_quantizer (
     assign forward = compress(doubled, ~second[0], ~second[1]);
     assign reverse = compress(~doubled, second[0], second[1]);
 
-    // Set bit 0 of each carry row, which is always clear, to complete the
-    // negations. The forward sum still needs a carry-in of one.
+    // Register only the bits that vary. Bit 0 of each sum row and bits 1:0
+    // of each carry row are fixed by the inputs at bit 0 (forward: 0 and 11,
+    // reverse: 1 and 01, once bit 0 of the carry row is set to complete the
+    // negation), and bits above 16 of the reverse rows are never used.
     always_ff @(posedge clk) begin
       if (valid_q[4]) begin
-        forward_sum_q5[candidate]   <= forward[0][18:0];
-        forward_carry_q5[candidate] <= {forward[1][18:1], 1'b1};
-        reverse_sum_q5[candidate]   <= reverse[0][18:0];
-        reverse_carry_q5[candidate] <= {reverse[1][18:1], 1'b1};
+        forward_sum_q5[candidate]   <= forward[0][18:1];
+        forward_carry_q5[candidate] <= forward[1][18:2];
+        reverse_sum_q5[candidate]   <= reverse[0][16:1];
+        reverse_carry_q5[candidate] <= reverse[1][16:2];
         saturated_q5[candidate]     <= shifted_candidates[candidate] >= 12'(saturation_limit_q4);
       end
     end
@@ -345,7 +347,7 @@ module trq_quantizer (
   always_ff @(posedge clk) begin
     if (valid_q[4]) begin
       magnitude_q5       <= magnitude_q4;
-      saturated_error_q5 <= magnitude_q4[15] ? 16'd1 : {1'b0, ~magnitude_q4[14:0]};
+      saturated_error_q5 <= magnitude_q4[15] ? 15'd1 : ~magnitude_q4[14:0];
       qt_div_q5          <= qt_div_q4;
       lambda_q5          <= lambda_q4;
     end
@@ -362,12 +364,12 @@ module trq_quantizer (
     logic [18:0] reverse;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign forward = forward_sum_q5[candidate] + forward_carry_q5[candidate] + 19'd1;
-    assign reverse = reverse_sum_q5[candidate] + reverse_carry_q5[candidate];
+    assign forward = {forward_sum_q5[candidate], 1'b0} + {forward_carry_q5[candidate], 2'b11} + 19'd1;
+    assign reverse = {2'b0, reverse_sum_q5[candidate], 1'b1} + {2'b0, reverse_carry_q5[candidate], 2'b01};
 
     always_ff @(posedge clk) begin
       if (valid_q[5]) begin
-        error_q6[candidate + 1] <= saturated_q5[candidate] ? saturated_error_q5
+        error_q6[candidate + 1] <= saturated_q5[candidate] ? {1'b0, saturated_error_q5}
                                  : forward[18] ? reverse[16:1]
                                  : forward[16:1];
       end

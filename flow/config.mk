@@ -53,6 +53,7 @@ export MAX_SIGNAL_LAYER := M7
 # Power grid
 export PDN_STRAP_M5 := 0.12 0.072 5.4
 export PDN_STRAP_M6 := 0.288 0.096 5.4
+export PDN_STRAP_M7 := 0.544 1.0 10.8
 export PDN_STRAP_M8 := 1.6 9.2 21.6
 export PDN_STRAP_M9 := 1.6 23.4 50.0
 

@@ -7,10 +7,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# M1 and M2 follow the rows, M5 and M6 spread the supply, and M8 and M9
-# carry it from the bumps. Signals keep M7, so M8 reaches down to M5 through
-# stacked vias. Each M8 strap lies in the gap between two pairs of M6
-# straps, since a landing pad on M6 must not touch the other supply.
+# M1 and M2 follow the rows, M5 and M6 spread the supply, M7 joins M6 to M8,
+# and M8 and M9 carry it from the bumps. Stacked vias from M5 straight to M8
+# left V7 without its enclosure by M7 (V7.M7.EN.1, run r07), so M7 has
+# straps of its own.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -18,6 +18,8 @@ lassign $::env(PDN_STRAP_M5) width spacing pitch
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset 0.3
 lassign $::env(PDN_STRAP_M6) width spacing pitch
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset 0.513
+lassign $::env(PDN_STRAP_M7) width spacing pitch
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset 5.0
 lassign $::env(PDN_STRAP_M8) width spacing pitch
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.749
 lassign $::env(PDN_STRAP_M9) width spacing pitch
@@ -28,7 +30,8 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # RAM grid

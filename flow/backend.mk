@@ -12,9 +12,10 @@ export MIN_CLOCK_LAYER ?= M4
 export GRT_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 ROUTE_THREADS ?= 8
 
-# Timing ECO on extracted wires. Its margin is the step from the flow's
-# extraction to sign-off's.
-export ECO_HOLD_MARGIN_PS ?= 3
+# Timing ECO on extracted wires. Its hold margin covers the step from the
+# flow's two-corner session to sign-off's session for each corner, which
+# was 9 ps on an input port path in run r07.
+export ECO_HOLD_MARGIN_PS ?= 10
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))

@@ -17,9 +17,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   report_corner_timing grt_first
 
-  # Repair what moved, then route the changes
+  # Repair what moved, then route the changes. Slew on extracted wires came
+  # out up to 25% above the global-route estimate (run r07), hence the margin.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
   detailed_placement

@@ -396,8 +396,11 @@ APB transfers
 The bridge carries one transfer at a time. It acts on ``apb_psel`` and
 ``apb_penable`` both high, holds ``apb_pready`` low until the access has been
 performed in the ``clk`` domain, and then raises it for one ``apb_clk`` cycle
-with ``apb_prdata`` and ``apb_pslverr``. A transfer takes about five
-``apb_clk`` cycles. ``apb_prdata`` is 0 after a write and after an error.
+with ``apb_prdata`` and ``apb_pslverr``. The request and the acknowledge
+each cross through two flip-flops, so ``apb_pready`` rises in the fifth to
+seventh access cycle (``apb_penable`` high), depending on the phase of the
+two clocks, when no reset intervenes. ``apb_prdata`` is 0 after a write and
+after an error.
 
 Resets
 ------

@@ -12,6 +12,12 @@ module granville_trq_tb;
   localparam real INTERVAL_LIMIT = 8.0;
   localparam int BANK_RESULTS = 128;
 
+  // Access cycles of an APB transfer, counting the one with apb_pready. The
+  // request and the acknowledge each cross through two flip-flops, so
+  // apb_pready cannot come before the fifth.
+  localparam int APB_ACCESS_FEWEST = 5;
+  localparam int APB_ACCESS_MOST = 7;
+
   // Register addresses
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -197,6 +203,9 @@ module granville_trq_tb;
   bit apb_junk;
   real apb_done_time;
   bit apb_in_flight;
+  int unsigned apb_resets_seen;
+  int apb_access_fewest;
+  int apb_access_most;
   apb_request_t apb_requests [$];
   int unsigned apb_tickets;
   int unsigned apb_completed;
@@ -750,6 +759,7 @@ module granville_trq_tb;
     if (!apb_rst_n) begin
       apb_fall_edges = apb_fall_edges + 1;
       apb_rise_edges = 0;
+      if (apb_fall_edges == 1) apb_resets_seen++;
       if (apb_fall_edges == 4) apb_checks = 1;
     end else begin
       apb_fall_edges = 0;
@@ -819,6 +829,9 @@ module granville_trq_tb;
                             output logic [31:0] rdata, output logic error,
                             output int unsigned start_cycle, output int unsigned end_cycle);
     int waits;
+    int access_cycles;
+    bit settled;
+    int unsigned resets_before;
     if (!(apb_back_to_back && $realtime == apb_done_time)) begin
       @(posedge apb_clk);
       #(apb_period_ns * 0.1);
@@ -833,6 +846,8 @@ module granville_trq_tb;
     @(posedge apb_clk);
     #(apb_period_ns * 0.1);
     apb_penable = 1'b1;
+    settled = apb_rst_n && apb_rise_edges >= 3;
+    resets_before = apb_resets_seen;
     waits = 0;
     forever begin
       @(posedge apb_clk);
@@ -846,6 +861,20 @@ module granville_trq_tb;
     rdata = apb_prdata;
     error = apb_pslverr;
     end_cycle = cycle;
+
+    // Time the handshake of a transfer that no APB reset touched
+    access_cycles = waits + 1;
+    if (settled && apb_rst_n && apb_resets_seen == resets_before && waits <= 3000) begin
+      if (access_cycles < apb_access_fewest) apb_access_fewest = access_cycles;
+      if (access_cycles > apb_access_most) apb_access_most = access_cycles;
+      if (access_cycles < APB_ACCESS_FEWEST) begin
+        fail($sformatf("APB transfer to %h ended after %0d access cycles, before its acknowledge could cross",
+                       address, access_cycles));
+      end else if (access_cycles > APB_ACCESS_MOST) begin
+        fail($sformatf("APB transfer to %h took %0d access cycles, %0d at most expected",
+                       address, access_cycles, APB_ACCESS_MOST));
+      end
+    end
     #(apb_period_ns * 0.1);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -2618,6 +2647,9 @@ module granville_trq_tb;
     core_resets_seen = 0;
     apb_fall_edges = 0;
     apb_rise_edges = 0;
+    apb_resets_seen = 0;
+    apb_access_fewest = 1000000;
+    apb_access_most = 0;
     apb_checks = 0;
     apb_pready_last = 0;
     apb_back_to_back = 0;
@@ -2729,6 +2761,9 @@ module granville_trq_tb;
 
     // Report
     wait_cycles(20);
+    if (apb_access_most > 0) begin
+      note($sformatf("APB handshakes took %0d to %0d access cycles", apb_access_fewest, apb_access_most));
+    end
     note($sformatf("%0d groups checked, %0d beats, %0d APB transfers (%0d with pslverr), %0d resets, %0d clk cycles",
                    groups_checked, beats_checked, apb_transfers, apb_errors_seen, resets_applied, cycle));
     if (error_count == 0) begin

@@ -27,6 +27,9 @@ in a scratch folder under build/, and the bad input was then discarded.
      - a third of the RVT cells swapped to SLVT (30.8%), and a missing
        database
      - exit 1 in both
+   * - scripts/check_floorplan.tcl, stack gap
+     - run r06's floorplan, whose RAM stacks abut
+     - two misses (0.000 um above the lower RAM, at least 2.16), exit 1
    * - scripts/check_utilization.tcl
      - the floorplan database, whose cells are unplaced
      - exit 1

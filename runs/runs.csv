@@ -9,3 +9,9 @@ r06,6439f86,placement,-0.2,-0.0003,,,,13372,101556,ports buffered; scan_en buffe
 r06,6439f86,clock tree,0.0,0.0,9.3,,,,,chains reordered by clock leaf; 4611 hold buffers (r04: 13464)
 r06,6439f86,global route,-0.2,-0.0002,7.5,0,,14141,109147,per-layer adjustments; 320 more hold buffers
 r06,6439f86,detailed route (failed at fill),,,,,2,,,2 Metal Spacing markers at the abutted RAM stacks; DPL-0050 at fill; no database written
+r07,3e4eedc,placement,0.1,0.0,,,,13379,101609,stacked RAMs 2.88 um apart; clean clone
+r07,3e4eedc,clock tree,0.1,0.0,9.8,,,,,3656 hold buffers
+r07,3e4eedc,global route,0.0,0.0,9.8,0,,14073,108199,256 more hold buffers
+r07,3e4eedc,detailed route,-26.0,-0.0747,-0.2,,0,,,extracted; 0 markers after 8 iterations in 50 min
+r07,3e4eedc,ECO and final,0.7,0.0,2.1,,0,13964,108224,7 threshold swaps and 3 hold buffers; flow's extraction
+r07,3e4eedc,sign-off,0.7,0.0,-6.9,,171,13964,108224,SIGNOFF FAIL: rtl; open drc (grid vias) slack (hold) electrical (62 slew pins) ir (9.96%)

@@ -31,9 +31,10 @@ done
 # Synthesis names most cells and nets with a leading underscore, which
 # Verilator leaves out of a trace unless told. The testbench compiles to
 # very large functions, so they are split and built without optimization to
-# keep the compiler's time and memory down.
+# keep the compiler's time and memory down. Verilator 5.046 stops with an
+# internal error in its localize pass on this testbench, so that pass is off.
 echo "power: building the testbench on $netlist"
-if ! verilator --binary --timing -j "$threads" --top-module trq_power_tb --timescale 1ns/1ps \
+if ! verilator --binary --timing -fno-localize -j "$threads" --top-module trq_power_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --trace --trace-underscore \
     --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     --Mdir "$out_dir/obj" -o trq_power_tb scripts/power_trace.vlt "$out_dir/cells.v" sim/fakeram7_64x256.sv \

@@ -102,6 +102,9 @@ shift through all 16 chains, the SLVT share (1.22%) and utilization.
 The power check (scripts/check_power.sh) did not run: Verilator 5.046
 stopped while building the testbench around the final netlist, first with
 ``AstVarRef not under function`` in its localize pass and, with that pass
-turned off, with an internal fault. The same testbench builds on the RTL.
+turned off, with an internal fault (exit 139). The same testbench builds on
+the RTL, and on the netlist without tracing; with VCD tracing, with or
+without ``--trace-underscore``, with FST and with SAIF it faults in the same
+way.
 The idle and quarter-rate ratios of the final netlist are therefore not
 measured.

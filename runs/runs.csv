@@ -15,3 +15,7 @@ r07,3e4eedc,global route,0.0,0.0,9.8,0,,14073,108199,256 more hold buffers
 r07,3e4eedc,detailed route,-26.0,-0.0747,-0.2,,0,,,extracted; 0 markers after 8 iterations in 50 min
 r07,3e4eedc,ECO and final,0.7,0.0,2.1,,0,13964,108224,7 threshold swaps and 3 hold buffers; flow's extraction
 r07,3e4eedc,sign-off,0.7,0.0,-6.9,,171,13964,108224,SIGNOFF FAIL: rtl; open drc (grid vias) slack (hold) electrical (62 slew pins) ir (9.96%)
+r08,a3bc075,placement,0.2,0.0,,,,,101557,constant-free quantizer rows; M7 grid straps
+r08,a3bc075,clock tree,-0.2,-0.0002,3.7,,,,,4644 hold buffers
+r08,a3bc075,global route,-2.5,-0.0059,5.9,0,,14252,110017,30% slew margin: 859 buffers in 362 nets
+r08,a3bc075,detailed route,-4.3,-0.0134,2.3,,0,,,extracted; 0 markers after 6 iterations in 62 min; stopped in the ECO stage when the pass ended

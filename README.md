@@ -18,14 +18,16 @@ pair standing 2.88 um apart.
 
 Every back-end figure below comes from run r07, a `make signoff` on a clean
 clone of commit 3e4eedc (RTL as of 720780e). Run r08, on commit a3bc075,
-carries the fixes of r07's misses and had not finished when this table was
-written.
+carries the fixes of r07's misses. It routed with 0 markers, at -4.3 ps of
+setup at SS and +2.3 ps of hold at FF on the flow's extraction, and was in
+its ECO stage when this pass ended, so none of its fixes has yet been judged
+by the sign-off command (runs/r08_rtl_proof_grid_and_margins.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r07 sign-off bench, 3e4eedc |
 | Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r07 sign-off bench, 3e4eedc |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (r07); 27 of 30 and 19 of 20 with the APB handshake check of 6492fa9, on the RTL of 3e4eedc | r07, 3e4eedc |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (r07); 27 of 30 and 19 of 20 with the APB handshake check | r07, 3e4eedc; CI, c83f60c |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r07, 3e4eedc |
 | Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r07, 3e4eedc |
 | Final netlist against the RTL | proved | fails: 63 of 10,451 registers (quantizer `error_q6`) | r07, 3e4eedc; fixed in 140664b, not yet rerun whole |
@@ -65,8 +67,9 @@ final netlist, hold by 6.9 ps on one input port path, slew on 62 pins, 171
 DRC markers at the power grid's stacked vias, static IR drop of 6.2% and
 10.0% against 3%, and the idle and quarter-rate power ratios, whose own
 check could not build its testbench on the final netlist. The RTL, power-grid and margin changes that answer the
-first four are committed and run r08 is rebuilding from them; the IR drop
-has not yet been measured with them. The block is not signed off.
+first four are committed, and run r08 reached detailed routing with them;
+the IR drop has not yet been measured with them. The block is not signed
+off.
 
 Mutants 4, 18, 32 and 90 survive. Each was made by hand and run through the
 whole bench, and none changes a port: a register clock gate held open, two

@@ -51,6 +51,8 @@ extraction it read::
     route: hold at ff, WNS 2.3 ps, TNS 0.0 ps
 
 The worst setup endpoints are ``g_engine[0].u_engine.u_rate_lookup.branch_rate``
-bits, 1.9 to 4.3 ps short. The ECO stage had started when this pass ended,
+bits, 1.9 to 4.3 ps short. The ECO stage resized one cell for setup, added
+63 hold buffers for its 10 ps margin and was routing 122 nets again when
+this pass ended,
 so r08 reached no final database, GDS or sign-off run, and none of its fixes
 has yet been judged by the sign-off command.

@@ -94,7 +94,23 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# Route again after a pin without access point. The detailed router can
+# stop with DRT-1231 on a pin of a net that the repair never touched (seen
+# in run r08); that net's wires are then removed too and the router runs
+# again.
+set attempts 0
+while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    stop "detailed route failed: $message"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  puts "eco: DRT-1231 on $inst_name/$pin_name, routing net [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor

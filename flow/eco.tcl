@@ -96,16 +96,22 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 
 # Route again after a pin without access point. The detailed router can
 # stop with DRT-1231 on a pin of a net that the repair never touched (seen
-# in run r08); that net's wires are then removed too and the router runs
+# in run r08), and the error itself names only its ID. The router's output
+# is therefore kept, that net's wires are removed too, and the router runs
 # again.
 set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
     stop "detailed route failed: $message"
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
   puts "eco: DRT-1231 on $inst_name/$pin_name, routing net [$net getName] again"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

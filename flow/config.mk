@@ -54,8 +54,13 @@ export MAX_SIGNAL_LAYER := M7
 export PDN_STRAP_M5 := 0.12 0.072 5.4
 export PDN_STRAP_M6 := 0.288 0.096 5.4
 export PDN_STRAP_M7 := 0.544 1.0 10.8
-export PDN_STRAP_M8 := 1.6 9.2 21.6
-export PDN_STRAP_M9 := 1.6 23.4 50.0
+# M8 and M9 straps, with their offsets, put a strap of each rail through
+# every bump of that rail (VSS on die x = 13.58 + 50i and y = 50j, VDD 25 um
+# across from it), so that each bump lands on its own M8 and M9 crossing.
+# With straps only on the bump columns and M8 at 21.6 um, every bump fed its
+# current along 11 um of M9 first (run r07).
+export PDN_STRAP_M8 := 1.6 3.4 10.0 8.92
+export PDN_STRAP_M9 := 1.6 3.4 10.0 2.5
 
 # Scan
 export SCAN_CELL := SDFHx1_ASAP7_75t_L

@@ -20,10 +20,10 @@ lassign $::env(PDN_STRAP_M6) width spacing pitch
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset 0.513
 lassign $::env(PDN_STRAP_M7) width spacing pitch
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset 5.0
-lassign $::env(PDN_STRAP_M8) width spacing pitch
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset 2.749
-lassign $::env(PDN_STRAP_M9) width spacing pitch
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset 12.5
+lassign $::env(PDN_STRAP_M8) width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $::env(PDN_STRAP_M9) width spacing pitch offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
 # V6 and V8 cuts at the default pitch break the spacing rules, so the
 # connections through them get an explicit cut pitch.

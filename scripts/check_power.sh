@@ -31,27 +31,44 @@ done
 # Synthesis names most cells and nets with a leading underscore, which
 # Verilator leaves out of a trace unless told. The testbench compiles to
 # very large functions, so they are split and built without optimization to
-# keep the compiler's time and memory down. Verilator 5.046 stops with an
-# internal error in its localize pass on this testbench, so that pass is off.
+# keep the compiler's time and memory down. Verilator 5.046 faults (exit 139)
+# in its gate pass when this testbench and netlist are built with tracing,
+# so that pass is off. It only simplifies logic, so the behaviour is the same.
 echo "power: building the testbench on $netlist"
-if ! verilator --binary --timing -fno-localize -j "$threads" --top-module trq_power_tb --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --trace --trace-underscore \
+if ! verilator --binary --timing -fno-gate -j "$threads" --top-module trq_power_tb --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY --trace --trace-underscore \
     --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     --Mdir "$out_dir/obj" -o trq_power_tb scripts/power_trace.vlt "$out_dir/cells.v" sim/fakeram7_64x256.sv \
     "$netlist" tb/trq_ref_pkg.sv tb/granville_trq_tb.sv scripts/power_tb.sv > "$out_dir/build.log" 2>&1; then
   tail -20 "$out_dir/build.log"
   fail "verilator could not build the testbench"
 fi
+[[ -x $out_dir/obj/trq_power_tb ]] || fail "verilator gave no testbench binary"
 
-# Run each load, cut its dump to the window and read the power
+# Run the three loads side by side, one thread each. Verilator ignores
+# $dumpoff, so each dump runs to the end of its test and is cut below.
+declare -A pids=()
+for test in workload quarter idle; do
+  echo "power: running test=$test"
+  rm -f "$out_dir/$test.full.vcd" "$out_dir/$test.vcd"
+  "$out_dir/obj/trq_power_tb" +test=$test +period_ns=1.25 +vcd="$out_dir/$test.full.vcd" \
+    > "$out_dir/$test.log" 2>&1 &
+  pids[$test]=$!
+done
+declare -A status=()
+for test in workload quarter idle; do
+  wait "${pids[$test]}"
+  status[$test]=$?
+  echo "power: test=$test finished with exit status ${status[$test]}"
+done
+
+# Check each load, cut its dump to the window and read the power
 failed=0
 declare -A cell_mw=()
 for test in workload quarter idle; do
   log=$out_dir/$test.log
-  echo "power: running test=$test"
-  "$out_dir/obj/trq_power_tb" +test=$test +period_ns=1.25 +vcd="$out_dir/$test.full.vcd" > "$log" 2>&1
   grep -E '^(power|FIGURE|BENCH)' "$log"
-  if ! tail -5 "$log" | grep -q '^BENCH PASS' || grep -q 'BENCH FAIL' "$log"; then
+  if [[ ${status[$test]} -ne 0 ]] || ! tail -5 "$log" | grep -q '^BENCH PASS' || grep -q 'BENCH FAIL' "$log"; then
     echo "power: test=$test did not pass on the netlist"
     failed=$((failed + 1))
   fi

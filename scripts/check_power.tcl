@@ -35,6 +35,17 @@ if {$spef_file eq "placement"} {
   read_spef $spef_file
 }
 
+# Refuse a dump that does not end on a time stamp. read_vcd takes a
+# truncated dump without a message and reports power from the part it read.
+set vcd [open $vcd_file r]
+seek $vcd [expr {max(0, [file size $vcd_file] - 256)}]
+set vcd_tail [read $vcd]
+close $vcd
+if {![regexp {\n#(\d+)\n$} $vcd_tail -> vcd_end] || $vcd_end == 0} {
+  puts "FAIL power $test: $vcd_file does not end on a time stamp, so it was cut short"
+  exit 1
+}
+
 # Annotate the activity of the window
 puts "power $test: reading $vcd_file"
 read_vcd -scope trq_power_tb/bench/dut $vcd_file

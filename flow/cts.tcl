@@ -2,7 +2,8 @@
 source flow/corners.tcl
 source flow/scan_reorder.tcl
 
-# Nets of a clock tree that drive registers, without crossing a clock gate
+# Nets of a clock tree that drive registers or clock gates, without crossing
+# a clock gate
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -19,7 +20,7 @@ proc tree_leaves {net} {
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } elseif {![string match ICG* $master]} {
+      } else {
         set leaf 1
       }
     }
@@ -39,13 +40,14 @@ set block [ord::get_db_block]
 # nearly three times M5's and makes the builder add levels.
 set_wire_rc -clock -layer M5
 
-# Move the coarse gates to the root
+# Move the coarse gates to the root. They are the cells of trq_clock_gate;
+# the fine gates from synthesis stay beside their registers.
 set root [lindex [[$block findBTerm clk] getBPins] 0]
 set root_x [expr {([[$root getBBox] xMin] + [[$root getBBox] xMax]) / 2}]
 set core [$block getCoreArea]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
     lappend gates $inst
   }
 }
@@ -80,7 +82,7 @@ foreach cell $clock_buffers {
   unset_dont_use [get_lib_cells */$cell]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 detailed_placement
 
 # Join each RAM to the leaf of its register tree nearest its clock pin

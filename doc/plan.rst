@@ -421,14 +421,6 @@ pins, and no gate enable comes from a port. A RAM's ``ce_in`` is high only in
 a cycle that accesses it. Pipeline registers that hold their value when idle
 also isolate the multipliers.
 
-Synthesis adds the fine gates. Every set of at least eight flip-flops that
-share an enable gets one ``ICGx1_ASAP7_75t_L`` in place of its enable
-multiplexers, 170 gates over 9,445 flip-flops. Where a synchronous reset
-overrides an enable, the reset is first folded into the enable, so a fine
-gate is open for the whole reset too. The fine gates stay beside their
-registers, their test enables are moved to ``scan_en`` with the coarse ones,
-and a RAM's clock pin may join the ungated net in front of a fine gate.
-
 Size
 ----
 

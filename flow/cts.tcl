@@ -2,8 +2,7 @@
 source flow/corners.tcl
 source flow/scan_reorder.tcl
 
-# Nets of a clock tree that drive registers or clock gates, without crossing
-# a clock gate
+# Nets of a clock tree that drive registers, without crossing a clock gate
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -20,7 +19,7 @@ proc tree_leaves {net} {
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } else {
+      } elseif {![string match ICG* $master]} {
         set leaf 1
       }
     }
@@ -40,14 +39,13 @@ set block [ord::get_db_block]
 # nearly three times M5's and makes the builder add levels.
 set_wire_rc -clock -layer M5
 
-# Move the coarse gates to the root. They are the cells of trq_clock_gate;
-# the fine gates from synthesis stay beside their registers.
+# Move the coarse gates to the root
 set root [lindex [[$block findBTerm clk] getBPins] 0]
 set root_x [expr {([[$root getBBox] xMin] + [[$root getBBox] xMax]) / 2}]
 set core [$block getCoreArea]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_icg [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
@@ -82,7 +80,7 @@ foreach cell $clock_buffers {
   unset_dont_use [get_lib_cells */$cell]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
 # Join each RAM to the leaf of its register tree nearest its clock pin

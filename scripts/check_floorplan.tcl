@@ -36,9 +36,6 @@ result signal_layers [expr {$::env(MAX_SIGNAL_LAYER) eq "M7" && $::env(SIGNAL_LA
 result utilization_setting [expr {$::env(CORE_UTILIZATION) == 56}] "$::env(CORE_UTILIZATION)%"
 
 # Check the outline and the utilization at the floorplan
-# The outline is frozen from 56% of the netlist at RTL freeze. Fine clock
-# gating later took the enable multiplexers out of the netlist, so the
-# utilization may fall below that, but never rise above it.
 result outline [expr {[near $core_width $::env(CORE_WIDTH) 0.001] && [near $core_height $::env(CORE_HEIGHT) 0.001]}] \
   [format "core %.3f x %.3f um, frozen at %s x %s um" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
 set utilization ""
@@ -46,8 +43,8 @@ if {![catch {open $::out_dir/reports/floorplan.txt} summary]} {
   regexp {utilization_pct\s+(\S+)} [read $summary] -> utilization
   close $summary
 }
-result utilization [expr {$utilization ne "" && $utilization <= $::env(CORE_UTILIZATION) + 1.0}] \
-  "$utilization% of the core at the floorplan, macros included, at most $::env(CORE_UTILIZATION)% + 1"
+result utilization [expr {$utilization ne "" && [near $utilization $::env(CORE_UTILIZATION) 1.0]}] \
+  "$utilization% of the core at the floorplan, macros included"
 set aspect [expr {$core_width / $core_height}]
 result aspect [near $aspect $::env(CORE_ASPECT) 0.05] [format "%.3f (%.2f x %.2f um)" $aspect $core_width $core_height]
 

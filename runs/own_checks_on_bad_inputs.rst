@@ -39,6 +39,15 @@ in a scratch folder under build/, and the bad input was then discarded.
    * - scripts/check_power.sh
      - a missing SPEF
      - exit 1
+   * - scripts/check_power.sh
+     - a SPEF cut short, and a workload dump cut to half its length
+     - ``STA-1670`` and exit 1 on the SPEF; on the dump, which read_vcd had
+       taken without a message (31.28 mW, 100% annotated), the check now
+       stops with exit 1
+   * - scripts/check_floorplan.tcl, outline
+     - run r10's placed database against an outline of 230.904 x 153.900 um
+       and 50% utilization
+     - three misses (utilization setting, outline, utilization), exit 2
    * - model/test_model.py
      - an expected value changed (level 1 at ``qo`` 0 as 21)
      - 1 of 36 failed, exit 1

@@ -51,8 +51,27 @@ extraction it read::
     route: hold at ff, WNS 2.3 ps, TNS 0.0 ps
 
 The worst setup endpoints are ``g_engine[0].u_engine.u_rate_lookup.branch_rate``
-bits, 1.9 to 4.3 ps short. The ECO stage resized one cell for setup, added
-63 hold buffers for its 10 ps margin and was routing 122 nets again when
-this pass ended,
-so r08 reached no final database, GDS or sign-off run, and none of its fixes
-has yet been judged by the sign-off command.
+bits, 1.9 to 4.3 ps short.
+
+The ECO stage was run three times on this routed database, and none of them
+wrote a database:
+
+- The first pass ended when the working session did.
+- The second stopped in detailed routing, ten minutes in, on a pin of a net
+  that the repair never touched. No new cell stands near that flip-flop::
+
+      [ERROR DRT-1231] Pin u_regs.rt_wdata\[135\]/SE does not have access point
+
+  The ECO now catches the error, removes that net's wires and routes again
+  (60a4035). Because the error raised to Tcl names only its ID, it reads the
+  pin from the router's teed output (d091d56).
+- The third took that path (``eco: DRT-1231 on u_regs.rt_wdata\[135\]/SE,
+  routing net net1552 again``) and was killed by the kernel for memory
+  (signal 9 at 39 GB) in the second router iteration. Another flow's
+  placement and a Verilator build were running beside it.
+
+Before routing, the ECO's repairs were the same in each pass: one threshold
+swap took setup from -4.3 ps to +1.2 ps, and 63 hold buffers raised hold at
+FF from +2.3 ps to +10.0 ps. So r08 reached no final database, GDS or
+sign-off run. Run r09 carries all of its fixes with the power grid of
+d387544, and its detailed routing runs with nothing else large beside it.

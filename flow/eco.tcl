@@ -1,8 +1,8 @@
 # Granville-TRQ timing ECO on the routed database
 #
 # Reads the routed database with its extracted parasitics at both corners.
-# Where setup at SS and hold at FF are met, the database passes on
-# unchanged. Otherwise one round repairs them: existing cells are locked,
+# Where setup at SS, hold at FF and every slew limit are met, the database
+# passes on unchanged. Otherwise one round repairs them: existing cells are locked,
 # the repair adds or resizes cells, only those are legalized, the wires of
 # every net whose pins changed are removed, and the global and detailed
 # routers route those nets again. The round then extracts and reports.
@@ -16,8 +16,10 @@ report_corner_timing eco_before
 
 set setup [sta::worst_slack -scene ss -max]
 set hold [sta::worst_slack -scene ff -min]
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: setup and hold met on extracted wires, database unchanged"
+set slew_pins [sta::max_slew_violation_count]
+puts "eco_before: $slew_pins pins over their slew limit"
+if {$setup >= 0 && $hold >= 0 && $slew_pins == 0} {
+  puts "eco: setup, hold and slew met on extracted wires, database unchanged"
   save_stage 8_eco
   exit
 }
@@ -47,8 +49,40 @@ foreach inst [$block getInsts] {
 # Setup is repaired by sizing, threshold swaps and pin swaps alone: on the
 # detailed-routed database the resizer cannot build a net's tree from the
 # global routes for buffering (RSZ-0074, seen in run r07). Hold is repaired
-# with buffers.
+# with buffers. Slew is repaired with a margin of 10%, since sign-off's
+# session read up to 332 ps on pins that the flow's read under the 320 ps
+# limit (run r09).
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+
+# Buffer the far sinks of a clock leaf. Sign-off holds every register clock
+# pin to 60 ps at TT, which this session does not load. The one pin over it
+# in run r09 read 60.6 ps at TT and 68.2 ps here at SS, so 64 ps at SS
+# stands for about 57 ps at TT. Each leaf net gets one buffer at the centre
+# of its slow sinks.
+set clock_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set clock_buffers 0
+dict for {net_name pins} $clock_nets {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    set x [expr {$x + [microns $pin_x] / [llength $pins]}]
+    set y [expr {$y + [microns $pin_y] / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  puts [format "eco: %s at (%.2f, %.2f) um drives %d sinks of %s" [$new_net getName] $x $y [llength $pins] $net_name]
+  lappend clock_reroute [sta::sta_to_db_net [get_nets $net_name]] $new_net
+  incr clock_buffers
+}
 if {$setup < 0} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }
@@ -86,6 +120,11 @@ foreach inst $locked {
 check_placement -verbose
 
 puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
+if {$clock_buffers > 0} {
+  foreach net $clock_reroute {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

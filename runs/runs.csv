@@ -19,3 +19,13 @@ r08,a3bc075,placement,0.2,0.0,,,,,101557,constant-free quantizer rows; M7 grid s
 r08,a3bc075,clock tree,-0.2,-0.0002,3.7,,,,,4644 hold buffers
 r08,a3bc075,global route,-2.5,-0.0059,5.9,0,,14252,110017,30% slew margin: 859 buffers in 362 nets
 r08,a3bc075,detailed route,-4.3,-0.0134,2.3,,0,,,extracted; 0 markers after 6 iterations in 62 min; stopped in the ECO stage when the pass ended
+r08,d091d56,ECO (killed),,,,,,,,ECO at d091d56 on r08's routed database: one DRT-1231 retry; killed for memory (signal 9 at 39 GB) beside another run; no final database
+r09,d387544,placement,0.7,0.0,,,,13373,101587,M8 and M9 straps at 10 um through every bump
+r09,d387544,clock tree,0.0,0.0,9.8,,,,,4283 hold buffers
+r09,d387544,global route,-1.8,-0.0077,8.7,0,,14216,113343,853 slew buffers in 358 nets; 272 hold buffers
+r09,d387544,detailed route,-7.5,-0.011,1.0,,0,,,extracted; 0 markers after 7 iterations in 48 min
+r09,d387544,ECO and final,10.0,0.0,9.8,,0,14110,109614,1 threshold swap and 45 hold buffers; flow's extraction
+r09,d387544,sign-off,10.0,0.0,6.3,,0,14110,109614,SIGNOFF FAIL: stale pending rows (rtl drc slack ir now pass); open electrical (3 slew pins; worst 332 ps) and clocks (one clock pin 60.6 ps at TT); IR 1.17%
+r10,9370ee7,placement,0.1,0.0,,,,11710,83694,fine clock gates from synthesis: 170 gates over 9445 flip-flops; 51.5% at the floorplan
+r10,9370ee7,clock tree,0.2,0.0,9.9,,,,,11166 hold buffers; -247.1 ps and -124.4 ps as built; power check on this database: idle 5.9% and quarter 30.7%
+r10,9370ee7,global route (failed),,,,,,,,setup repair stuck at -16.5 ps then GRT-0228 in the incremental router; fine gates taken out in 2b8a157

@@ -7,49 +7,48 @@ Viterbi search picks the levels with the lowest rate-distortion cost for the
 group. It is hardened in ASAP7 as one flat block, `granville_trq`, with two
 trellis engines and six `fakeram7_64x256` macros, for an 800 MHz core clock.
 
-![Routed block, run r07](doc/figures/routed_r07.png)
+![Routed block, run r09](doc/figures/routed_r09.png)
 
-The picture is the routed and filled database of run r07 (flow/layout_image.py,
+The picture is the routed and filled database of run r09 (flow/layout_image.py,
 scaled down with ImageMagick): the input RAMs on the west edge, the output
 banks on the east edge and the two rate RAMs in the centre column, each edge
-pair standing 2.88 um apart.
+pair standing 2.88 um apart, under the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Every back-end figure below comes from run r07, a `make signoff` on a clean
-clone of commit 3e4eedc (RTL as of 720780e). Run r08, on commit a3bc075,
-carries the fixes of r07's misses. It routed with 0 markers, at -4.3 ps of
-setup at SS and +2.3 ps of hold at FF on the flow's extraction, and was in
-its ECO stage when this pass ended, so none of its fixes has yet been judged
-by the sign-off command (runs/r08_rtl_proof_grid_and_margins.rst).
+Every back-end figure below comes from run r09, a `make signoff` on a clone
+of commit d387544, unless the table names run r11, which is the ECO of
+commit 8a8a84f on r09's routed database. The flow stages before the ECO are
+the same in both, since none of their inputs changed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r07 sign-off bench, 3e4eedc |
-| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r07 sign-off bench, 3e4eedc |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 (r07); 27 of 30 and 19 of 20 with the APB handshake check | r07, 3e4eedc; CI, c83f60c |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r07, 3e4eedc |
-| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r07, 3e4eedc |
-| Final netlist against the RTL | proved | fails: 63 of 10,451 registers (quantizer `error_q6`) | r07, 3e4eedc; fixed in 140664b, not yet rerun whole |
-| Core clock, placed, SS | 1,250 ps, WNS no worse than -62 ps | +0.1 ps | r07, 3e4eedc |
-| Setup, routed, extracted, every mode and corner | 0 | +0.7 ps (func, SS) | r07 sign-off, 3e4eedc |
-| Hold, routed, extracted, every mode and corner | 0 | -6.9 ps at FF, -0.6 ps at TT (`in_data[0]` to `u_input.header_program[0]`) | r07 sign-off, 3e4eedc |
-| Router markers | 0 | 0 | r07, 3e4eedc |
-| DRC (kit deck) | none beyond a stock block's | 171 (143 `M6.W.2`, 28 `V7.M7.EN.1`, all at the power grid's stacked vias) | r07 sign-off, 3e4eedc; fixed in dccd89c |
-| LVS (traced pins and ports) | clean | clean | r07 sign-off, 3e4eedc |
-| Slew at SS | 320 ps (Liberty) | 62 pins over, worst 401 ps | r07 sign-off, 3e4eedc |
-| Port-register skew, clock-pin slew | 62.5 ps, 60 ps | 34.5 ps (SS), 59.1 ps (TT) | r07 sign-off, 3e4eedc |
-| Static IR drop | 3% per rail | 6.24% VDD, 9.96% VSS, at the input RAMs | r07 sign-off, 3e4eedc |
-| Power at the workload | (reported) | 51.6 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r07 sign-off, 3e4eedc |
-| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 99,728 synthesized, 108,224 final | r07, 3e4eedc |
-| Utilization | 56% at the floorplan | 56.05% at the floorplan, 60.66% final | r07, 3e4eedc |
-| SLVT share | at most 28% | 1.22% | own check on r07 |
-| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r07 |
-| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r07 |
-| Idle and quarter-rate power | at most 15% and 40% of full load | not measured on r07: the own check stopped when Verilator faulted while building the final netlist's testbench | own check on r07 |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r09 sign-off bench, d387544 |
+| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r09 sign-off bench, d387544 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 | r09, d387544 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r09, d387544 |
+| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r09, d387544 |
+| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r09, d387544 |
+| Core clock, placed, SS | 1,250 ps, WNS no worse than -62 ps | +0.7 ps | r09, d387544 |
+| Setup, routed, extracted, every mode and corner | 0 | +10.0 ps (func, SS) | r09 sign-off, d387544 |
+| Hold, routed, extracted, every mode and corner | 0 | +6.3 ps (FF) | r09 sign-off, d387544 |
+| Router markers | 0 | 0 | r09, d387544 |
+| DRC (kit deck) | none beyond a stock block's | 0 | r09 sign-off, d387544 |
+| LVS (traced pins and ports) | clean | clean | r09 sign-off, d387544 |
+| Slew at SS | 320 ps (Liberty) | 3 pins over, worst 332 ps | r09 sign-off, d387544 |
+| Port-register skew | 62.5 ps | 49.6 ps (SS) | r09 sign-off, d387544 |
+| Clock-pin slew at TT | 60 ps | 60.6 ps on one of 10,266 register clock pins | r09 sign-off, d387544 |
+| Static IR drop | 3% per rail | 1.17% VDD, 1.08% VSS | r09 sign-off, d387544 |
+| Power at the workload | (reported) | 51.7 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r09 sign-off, d387544 |
+| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 99,705 synthesized, 109,614 final | r09, d387544 |
+| Utilization | 56% at the floorplan | 55.83% at the floorplan, 61.04% final | r09, d387544 |
+| SLVT share | at most 28% | 1.20% | own check on r09 |
+| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r09 |
+| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r09 |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 16.2% and 48.2% of 31.45 mW | own check on r09 |
 
 The function figures come from the bench runs of the sign-off command, the
-back-end figures from its timing, layout and deck checks on r07's final
+back-end figures from its timing, layout and deck checks on the final
 database and GDS, and the rest from the project's own checks (`make
 own-checks`).
 
@@ -58,18 +57,19 @@ own-checks`).
 Closed: the specification and interface, the reference model and its
 vectors, the RTL at full size, the testbench with its sustained rate,
 latency, coverage and mutant bars, the flow from RTL to GDS with no router
-marker, setup at every mode and corner, the clock tree's skew and slew at
-the ports, LVS, equivalence of the final and synthesized netlists, the
-crossings, and the own checks listed above.
+marker, the RTL proof of the final netlist, setup and hold at every mode and
+corner, DRC, LVS, static IR drop, equivalence of the final and synthesized
+netlists, the crossings, port-register skew, and the own checks for reset,
+scan, SLVT share, utilization and the clock tree.
 
-Open, from run r07 (each is in `signoff/pending`): the RTL proof of the
-final netlist, hold by 6.9 ps on one input port path, slew on 62 pins, 171
-DRC markers at the power grid's stacked vias, static IR drop of 6.2% and
-10.0% against 3%, and the idle and quarter-rate power ratios, whose own
-check could not build its testbench on the final netlist. The RTL, power-grid and margin changes that answer the
-first four are committed, and run r08 reached detailed routing with them;
-the IR drop has not yet been measured with them. The block is not signed
-off.
+Open in run r09: slew on three pins at SS (worst 332 ps against 320 ps) and
+one register clock pin at 60.6 ps at TT against 60 ps. The ECO of 8a8a84f
+answers both, and run r11 applies it. Open in every run so far: the idle
+and quarter-rate power ratios (16.2% and 48.2% against 15% and 40%), listed
+in `signoff/pending`. Fine clock gates from synthesis met both ratios on
+run r10's clock-tree database (5.9% and 30.7%), but that run stopped in the
+setup repair at global route with a router error, so they were taken out
+again (runs/r10_fine_clock_gates.rst). The block is not signed off.
 
 Mutants 4, 18, 32 and 90 survive. Each was made by hand and run through the
 whole bench, and none changes a port: a register clock gate held open, two
@@ -106,7 +106,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it takes about two and a half hours at eight threads and up to 38 GB, and runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it takes about two and a half hours at eight threads and up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |

@@ -29,3 +29,5 @@ r09,d387544,sign-off,10.0,0.0,6.3,,0,14110,109614,SIGNOFF FAIL: stale pending ro
 r10,9370ee7,placement,0.1,0.0,,,,11710,83694,fine clock gates from synthesis: 170 gates over 9445 flip-flops; 51.5% at the floorplan
 r10,9370ee7,clock tree,0.2,0.0,9.9,,,,,11166 hold buffers; -247.1 ps and -124.4 ps as built; power check on this database: idle 5.9% and quarter 30.7%
 r10,9370ee7,global route (failed),,,,,,,,setup repair stuck at -16.5 ps then GRT-0228 in the incremental router; fine gates taken out in 2b8a157
+r11,8a8a84f,ECO and final,10.0,0.0,8.4,,0,14110,109620,ECO on r09's routed database: 10% slew margin (4 buffers); 2 clock buffers for slow clock sinks; 45 hold buffers; flow's extraction
+r11,8a8a84f,sign-off,10.0,0.0,6.5,,0,14110,109620,SIGNOFF PASS (default DRC draw); seed 1 DRC draw found 348 M4.W.5 on unused RAM pins; own power check fails (idle and quarter ratios)

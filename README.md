@@ -7,45 +7,49 @@ Viterbi search picks the levels with the lowest rate-distortion cost for the
 group. It is hardened in ASAP7 as one flat block, `granville_trq`, with two
 trellis engines and six `fakeram7_64x256` macros, for an 800 MHz core clock.
 
-![Routed block, run r09](doc/figures/routed_r09.png)
+![Routed block, run r11](doc/figures/routed_r11.png)
 
-The picture is the routed and filled database of run r09 (flow/layout_image.py,
+The picture is the final database of run r11 (flow/layout_image.py,
 scaled down with ImageMagick): the input RAMs on the west edge, the output
 banks on the east edge and the two rate RAMs in the centre column, each edge
 pair standing 2.88 um apart, under the M8 and M9 supply mesh.
 
 ## Targets and results
 
-Every back-end figure below comes from run r09, a `make signoff` on a clone
-of commit d387544, unless the table names run r11, which is the ECO of
-commit 8a8a84f on r09's routed database. The flow stages before the ECO are
-the same in both, since none of their inputs changed.
+Every figure below comes from run r11, a `make signoff` of commit 8a8a84f
+whose build folder began as run r09's (commit d387544). No input of a
+stage before the ECO changed between the two, so only the ECO, the final
+views and the checks ran again. The sign-off command gave SIGNOFF PASS on
+r11 with its default draw of DRC windows. Another draw found DRC markers on
+unused RAM pins, and the project's own power check failed, so the block is
+not signed off (see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r09 sign-off bench, d387544 |
-| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r09 sign-off bench, d387544 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 | r09, d387544 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r09, d387544 |
-| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r09, d387544 |
-| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r09, d387544 |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (default DRC draw) | r11, 8a8a84f |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r11 sign-off bench |
+| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r11 sign-off bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 | r11 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r11 |
+| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r11 |
+| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r11 |
 | Core clock, placed, SS | 1,250 ps, WNS no worse than -62 ps | +0.7 ps | r09, d387544 |
-| Setup, routed, extracted, every mode and corner | 0 | +10.0 ps (func, SS) | r09 sign-off, d387544 |
-| Hold, routed, extracted, every mode and corner | 0 | +6.3 ps (FF) | r09 sign-off, d387544 |
-| Router markers | 0 | 0 | r09, d387544 |
-| DRC (kit deck) | none beyond a stock block's | 0 | r09 sign-off, d387544 |
-| LVS (traced pins and ports) | clean | clean | r09 sign-off, d387544 |
-| Slew at SS | 320 ps (Liberty) | 3 pins over, worst 332 ps | r09 sign-off, d387544 |
-| Port-register skew | 62.5 ps | 49.6 ps (SS) | r09 sign-off, d387544 |
-| Clock-pin slew at TT | 60 ps | 60.6 ps on one of 10,266 register clock pins | r09 sign-off, d387544 |
-| Static IR drop | 3% per rail | 1.17% VDD, 1.08% VSS | r09 sign-off, d387544 |
-| Power at the workload | (reported) | 51.7 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r09 sign-off, d387544 |
-| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 99,705 synthesized, 109,614 final | r09, d387544 |
-| Utilization | 56% at the floorplan | 55.83% at the floorplan, 61.04% final | r09, d387544 |
-| SLVT share | at most 28% | 1.20% | own check on r09 |
-| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r09 |
-| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r09 |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 16.2% and 48.2% of 31.45 mW | own check on r09 |
+| Setup, routed, extracted, every mode and corner | 0 | +10.0 ps (func, SS) | r11 sign-off |
+| Hold, routed, extracted, every mode and corner | 0 | +6.5 ps (FF) | r11 sign-off |
+| Router markers | 0 | 0 | r11 |
+| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with `--seed 2`; 348 `M4.W.5` with `--seed 1`, on unused RAM pins | r11 sign-off and two further draws |
+| LVS (traced pins and ports) | clean | clean | r11 sign-off |
+| Slew at SS | 320 ps (Liberty) | 0 pins over, worst 286 ps | r11 sign-off |
+| Port-register skew | 62.5 ps | 49.8 ps (SS) | r11 sign-off |
+| Clock-pin slew at TT | 60 ps | 43.6 ps | r11 sign-off |
+| Static IR drop | 3% per rail | 1.17% VDD, 1.08% VSS | r11 sign-off |
+| Power at the workload | (reported) | 51.7 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r11 sign-off |
+| Cells | 100,000 planned (1.5 times for the synthesized netlist) | 99,705 synthesized, 109,620 final | r11 |
+| Utilization | 56% at the floorplan | 55.83% at the floorplan, 61.04% final | r09; r11 |
+| SLVT share | at most 28% | 1.20% | own check on r11 |
+| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r11 |
+| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r11 |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 16.2% and 48.2% of 31.46 mW (fails) | own check on r11 |
 
 The function figures come from the bench runs of the sign-off command, the
 back-end figures from its timing, layout and deck checks on the final
@@ -56,20 +60,35 @@ own-checks`).
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL at full size, the testbench with its sustained rate,
-latency, coverage and mutant bars, the flow from RTL to GDS with no router
-marker, the RTL proof of the final netlist, setup and hold at every mode and
-corner, DRC, LVS, static IR drop, equivalence of the final and synthesized
-netlists, the crossings, port-register skew, and the own checks for reset,
-scan, SLVT share, utilization and the clock tree.
+latency, coverage and mutant bars, and the flow from RTL to GDS. On run r11
+the sign-off command passed every check in both modes at every corner: the
+RTL proof of the final netlist, equivalence, crossings, setup and hold,
+slew and capacitance, port-register skew and clock-pin slew, routing, LVS
+and static IR drop, and DRC in its default draw of windows. The own checks
+for reset, scan, SLVT share, utilization and the clock tree passed too.
 
-Open in run r09: slew on three pins at SS (worst 332 ps against 320 ps) and
-one register clock pin at 60.6 ps at TT against 60 ps. The ECO of 8a8a84f
-answers both, and run r11 applies it. Open in every run so far: the idle
-and quarter-rate power ratios (16.2% and 48.2% against 15% and 40%), listed
-in `signoff/pending`. Fine clock gates from synthesis met both ratios on
-run r10's clock-tree database (5.9% and 30.7%), but that run stopped in the
-setup repair at global route with a router error, so they were taken out
-again (runs/r10_fine_clock_gates.rst). The block is not signed off.
+Open: the idle and quarter-rate power ratios, 16.2% and 48.2% of the
+31.46 mW that the standard cells draw at full load, against 15% and 40%,
+listed in `signoff/pending`. Fine clock gates from
+synthesis met both ratios on run r10's clock-tree database (5.9% and
+30.7%), but that run stopped in the setup repair at global route with a
+router error, so they were taken out again
+(runs/r10_fine_clock_gates.rst).
+
+DRC is open as well. The sign-off command runs the kit's deck on 85 of the
+die's 425 windows, a sample that it draws. Its default draw on r11 was
+clean, and so was a draw with `--seed 2`, but a draw with `--seed 1` found
+348 `M4.W.5` markers (M4 shorter than 44 nm) on the input header RAM's
+east edge. They lie on the RAM's own M4 pin shapes, 36 x 24 nm in its LEF
+abstract, which the GDS carries because the kit gives the RAM no layout.
+Where a pin drives a net with no load, the router draws no wire onto it, so
+the pin stays 36 nm long. That is the case for 222 read-data pins of the
+header RAM and 34 of each output bank (the header and output words are
+narrower than the 256-bit RAM). By that reasoning every one of the 290
+pins carries the markers, though no draw has covered them all, and a
+sign-off run with the default draw still passes. An M4 stub on each such
+pin is the fix, and it has not been made. Because of this and the power
+ratios, the block is not signed off.
 
 Mutants 4, 18, 32 and 90 survive. Each was made by hand and run through the
 whole bench, and none changes a port: a register clock gate held open, two

@@ -64,9 +64,10 @@ violations after its iterations) without a DRT-1231, and the whole ECO took
      - 109,620
 
 The sign-off command's DRC ran the kit's deck on 85 of the die's 425
-windows, a sample that it draws itself. Two more draws were run on r11's
-GDS with ``signoff run --only drc --seed N``. The draw of seed 2 was clean.
-The draw of seed 1 was not::
+windows, a sample that it draws itself. Five more draws were run on r11's
+GDS with ``signoff run --only drc --seed N``. Seeds 2, 3 and 5 were clean.
+Seeds 1 and 4 found the same markers, and no other rule beyond a stock
+block's::
 
     fail rule/M4.W.5: 348 of 'Min. horizontal width of M4 : 44nm' at (34.29, 89.92) in granville_trq, (34.33, 89.92) in granville_trq, (34.29, 93.52) in granville_trq and 345 more; stock blocks have none
 

@@ -37,7 +37,7 @@ not signed off (see below).
 | Setup, routed, extracted, every mode and corner | 0 | +10.0 ps (func, SS) | r11 sign-off |
 | Hold, routed, extracted, every mode and corner | 0 | +6.5 ps (FF) | r11 sign-off |
 | Router markers | 0 | 0 | r11 |
-| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with `--seed 2`; 348 `M4.W.5` with `--seed 1`, on unused RAM pins | r11 sign-off and two further draws |
+| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with seeds 2, 3 and 5; 348 `M4.W.5` on unused RAM pins with seeds 1 and 4 | r11 sign-off and five further draws |
 | LVS (traced pins and ports) | clean | clean | r11 sign-off |
 | Slew at SS | 320 ps (Liberty) | 0 pins over, worst 286 ps | r11 sign-off |
 | Port-register skew | 62.5 ps | 49.8 ps (SS) | r11 sign-off |
@@ -76,10 +76,10 @@ router error, so they were taken out again
 (runs/r10_fine_clock_gates.rst).
 
 DRC is open as well. The sign-off command runs the kit's deck on 85 of the
-die's 425 windows, a sample that it draws. Its default draw on r11 was
-clean, and so was a draw with `--seed 2`, but a draw with `--seed 1` found
-348 `M4.W.5` markers (M4 shorter than 44 nm) on the input header RAM's
-east edge. They lie on the RAM's own M4 pin shapes, 36 x 24 nm in its LEF
+die's 425 windows, a sample that it draws. On r11 its default draw and the
+draws with `--seed 2`, `3` and `5` were clean, but the draws with `--seed 1`
+and `4` each found the same 348 `M4.W.5` markers (M4 shorter than 44 nm) on
+the input header RAM's east edge, and no other rule beyond a stock block's. They lie on the RAM's own M4 pin shapes, 36 x 24 nm in its LEF
 abstract, which the GDS carries because the kit gives the RAM no layout.
 Where a pin drives a net with no load, the router draws no wire onto it, so
 the pin stays 36 nm long. That is the case for 222 read-data pins of the

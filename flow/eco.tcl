@@ -8,10 +8,11 @@
 # miss does a second round repair it with new cells: existing cells are
 # locked, the repair adds or resizes cells, only those are legalized, the
 # wires of every net whose pins changed are removed, and the global and
-# detailed routers route those nets again. Either round then extracts and
-# reports.
+# detailed routers route those nets again while every other net is held as
+# it is (flow/eco_route.tcl). Either round then extracts and reports.
 source flow/corners.tcl
 source flow/eco_swap.tcl
+source flow/eco_route.tcl
 
 # Open a round that adds cells: note every cell and its master, to find
 # what the repair touched, take the fillers out, lock every placed cell,
@@ -56,9 +57,10 @@ if {$setup >= 0 && $hold >= 0 && $slew_pins == 0} {
 }
 
 # Threshold-voltage swaps need no new cell and no new wire, so they come
-# first. New cells follow only for what the swaps leave, since every new
-# cell costs a detailed route over the whole block: in run r14, 165 new
-# cells took the router 2.5 hours and then stopped on DRT-1231.
+# first. New cells follow only for what the swaps leave. (Before the route
+# of changed nets alone, every new cell cost a detailed route of the whole
+# block: in run r14, 165 new cells took the router 2.5 hours and then
+# stopped on DRT-1231.)
 set swaps [eco_swap_clock_slew]
 set cell_round [expr {$setup < 0 || $slew_pins > 0 || [llength [eco_slow_clock_pins]] > 0}]
 set clock_buffers 0
@@ -176,29 +178,31 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Route again after a pin without access point. The detailed router can
-# stop with DRT-1231 on a pin of a net that the repair never touched (seen
-# in run r08), and the error itself names only its ID. The router's output
-# is therefore kept, that net's wires are removed too, and the router runs
-# again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-    stop "detailed route failed: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco: DRT-1231 on $inst_name/$pin_name, routing net [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Detailed route of the changed nets alone (flow/eco_route.tcl): every other
+# routed net is held as special wires for the route and gets its own wire
+# back afterwards. The access points of the first route are removed first:
+# with them in the database the router crashed while writing its own
+# (signal 11 in dbITerm::setAccessPoint, seen in a trial on run r14's
+# database). Nothing after the detailed route reads them.
+set before [eco_wire_sizes]
+set held [eco_hold_nets $touched]
+set access_points 0
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+  incr access_points
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
   }
 }
+puts "eco: $access_points access points of the first route removed"
+set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+if {$failed} {
+  stop "detailed route of the changed nets failed: $message"
+}
+eco_release_nets $held
+eco_check_wires $before $touched
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor

@@ -185,7 +185,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # (signal 11 in dbITerm::setAccessPoint, seen in a trial on run r14's
 # database). Nothing after the detailed route reads them.
 set before [eco_wire_sizes]
-set held [eco_hold_nets $touched]
+set held [eco_hold_nets touched]
 set access_points 0
 foreach access_point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $access_point

@@ -12,10 +12,13 @@
 # again, so its routing is exactly what it was. Held nets lose their global
 # route guides, which nothing after the detailed route reads.
 
-# Hold every signal net that is not in the dict `changed` (name -> dbNet).
-# Returns the held nets. A net without wire is held too, so that the router
-# touches nothing but the changed nets.
-proc eco_hold_nets {changed} {
+# Hold every signal net that is not in the dict named by `changed_var`
+# (name -> dbNet) and returns the held nets. A net that joins two pins or
+# more and has no wire joins the changed nets: the incremental global router
+# removes the wires of the nets of every cell swapped while it runs (run
+# r15's first ECO lost ten clock nets so).
+proc eco_hold_nets {changed_var} {
+  upvar 1 $changed_var changed
   set block [ord::get_db_block]
   set held {}
   set shapes 0
@@ -32,6 +35,11 @@ proc eco_hold_nets {changed} {
       stop "eco_route: net [$net getName] already has a global wire"
     }
     set wire [$net getWire]
+    if {$wire eq "NULL" && [eco_pin_count $net] > 1} {
+      dict set changed [$net getName] $net
+      puts "eco_route: [$net getName] has no wire and is routed again"
+      continue
+    }
     if {$wire ne "NULL"} {
       set kept [odb::dbWire_create $net 1]
       $kept append $wire
@@ -103,8 +111,13 @@ proc eco_wire_sizes {} {
   return $sizes
 }
 
+# Pins of a net: instance pins and ports
+proc eco_pin_count {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
 # After the route: every held net's wire has its size from before, and every
-# changed net that joins two pins or more has a wire.
+# signal net that joins two pins or more has a wire.
 proc eco_check_wires {before changed} {
   set after [eco_wire_sizes]
   set differ 0
@@ -115,14 +128,14 @@ proc eco_check_wires {before changed} {
     }
   }
   set unrouted 0
-  dict for {name net} $changed {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [eco_pin_count $net] > 1 && [$net getWire] eq "NULL"} {
       incr unrouted
-      puts "eco_route: changed net $name has no wire"
+      puts "eco_route: net [$net getName] has no wire"
     }
   }
   if {$differ > 0 || $unrouted > 0} {
-    stop "eco_route: $differ held nets changed and $unrouted changed nets are unrouted"
+    stop "eco_route: $differ held nets changed and $unrouted nets of two pins or more are unrouted"
   }
-  puts "eco_route: [dict size $before] signal nets checked, held wires unchanged, [dict size $changed] changed nets routed"
+  puts "eco_route: [dict size $before] signal nets checked, held wires unchanged, every net of two pins or more routed, [dict size $changed] routed again"
 }

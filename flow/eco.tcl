@@ -1,33 +1,30 @@
 # Granville-TRQ timing ECO on the routed database
 #
 # Reads the routed database with its extracted parasitics at both corners.
-# Where setup at SS, hold at FF and every slew limit are met, the database
-# passes on unchanged. Otherwise a first round swaps the threshold voltage
-# of cells on the failing paths (flow/eco_swap.tcl). A swap keeps every pin
-# shape, so no cell moves and no wire changes. Only if that round leaves a
-# miss does a second round repair it with new cells: existing cells are
-# locked, the repair adds or resizes cells, only those are legalized, the
-# wires of every net whose pins changed are removed, and the global and
-# detailed routers route those nets again while every other net is held as
-# it is (flow/eco_route.tcl). Either round then extracts and reports.
+# Where setup at SS, hold at FF, every slew limit and the register clock-pin
+# slew are met, the database passes on unchanged. Otherwise the ECO works in
+# rounds. Each round first swaps the threshold voltage of cells on the
+# failing paths (flow/eco_swap.tcl): a swap keeps every pin shape, so no
+# cell moves and no wire changes. Only what the swaps leave is repaired with
+# new cells: existing cells are locked, the repair adds or resizes cells,
+# only those are legalized, and the nets whose pins changed are routed again
+# while every other net is held as it is (flow/eco_route.tcl). The round
+# then extracts, and the next round starts from those parasitics, since new
+# clock buffers change what the estimate before the route showed (run r15:
+# hold +2.3 ps estimated, -3.4 ps extracted). ECO_ROUNDS bounds the rounds.
 source flow/corners.tcl
 source flow/eco_swap.tcl
 source flow/eco_route.tcl
 
 # Open a round that adds cells: note every cell and its master, to find
-# what the repair touched, take the fillers out, lock every placed cell,
-# and start the incremental global router.
+# what the repair touched, take the fillers out and lock every placed cell.
+# The incremental global router is not started: it removes the wires of the
+# nets of every cell swapped while it runs (run r15).
 proc eco_open_cell_round {} {
   set block [ord::get_db_block]
   set ::eco_before [dict create]
   foreach inst [$block getInsts] {
     dict set ::eco_before [$inst getName] [[$inst getMaster] getName]
-  }
-  set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
-  set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
   }
   remove_fillers
   set ::eco_locked {}
@@ -37,7 +34,21 @@ proc eco_open_cell_round {} {
       lappend ::eco_locked $inst
     }
   }
-  global_route -start_incremental
+}
+
+# Setup at SS, hold at FF, pins over their slew limit and register clock
+# pins over ECO_CLOCK_SLEW_PS at SS, in the variables of the caller
+proc eco_figures {} {
+  uplevel 1 {
+    set setup [sta::worst_slack -scene ss -max]
+    set hold [sta::worst_slack -scene ff -min]
+    set slew_pins [sta::max_slew_violation_count]
+    set slow_clock_pins [llength [eco_slow_clock_pins]]
+  }
+}
+
+proc eco_met {setup hold slew_pins slow_clock_pins} {
+  return [expr {$setup >= 0 && $hold >= 0 && $slew_pins == 0 && $slow_clock_pins == 0}]
 }
 
 load_routing_stage $out_dir/8_route.odb
@@ -46,174 +57,208 @@ read_spef -corner ss $out_dir/8_route.spef
 read_spef -corner ff $out_dir/8_route.spef
 report_corner_timing eco_before
 
-set setup [sta::worst_slack -scene ss -max]
-set hold [sta::worst_slack -scene ff -min]
-set slew_pins [sta::max_slew_violation_count]
-puts "eco_before: $slew_pins pins over their slew limit"
-if {$setup >= 0 && $hold >= 0 && $slew_pins == 0} {
+eco_figures
+puts "eco_before: $slew_pins pins over their slew limit, $slow_clock_pins register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
+if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
   puts "eco: setup, hold and slew met on extracted wires, database unchanged"
   save_stage 8_eco
   exit
 }
 
-# Threshold-voltage swaps need no new cell and no new wire, so they come
-# first. New cells follow only for what the swaps leave. (Before the route
-# of changed nets alone, every new cell cost a detailed route of the whole
-# block: in run r14, 165 new cells took the router 2.5 hours and then
-# stopped on DRT-1231.)
-set swaps [eco_swap_clock_slew]
-set cell_round [expr {$setup < 0 || $slew_pins > 0 || [llength [eco_slow_clock_pins]] > 0}]
-set clock_buffers 0
-set clock_reroute {}
-if {$cell_round && !$::env(ECO_NEW_CELLS)} {
-  puts [format "eco: ECO_NEW_CELLS=0 leaves out the new cells for setup %.1f ps, %d slew pins and %d register clock pins over %s ps" \
-    $setup $slew_pins [llength [eco_slow_clock_pins]] $::env(ECO_CLOCK_SLEW_PS)]
-  set cell_round 0
-}
-if {$cell_round} {
-  eco_open_cell_round
-  # Setup is repaired by sizing, threshold swaps and pin swaps alone: on the
-  # detailed-routed database the resizer cannot build a net's tree from the
-  # global routes for buffering (RSZ-0074, seen in run r07). Slew is
-  # repaired with a margin of 10%, since sign-off's session read up to
-  # 332 ps on pins that the flow's read under the 320 ps limit (run r09).
-  if {$slew_pins > 0} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-  }
-
-  # Buffer the far sinks of a clock leaf. Sign-off holds every register
-  # clock pin to 60 ps at TT, which this session does not load. The one pin
-  # over it in run r09 read 60.6 ps at TT and 68.2 ps here at SS, so 64 ps
-  # at SS stands for about 57 ps at TT. Each leaf net gets one buffer at the
-  # centre of its slow sinks.
-  set clock_nets [dict create]
-  foreach pin [eco_slow_clock_pins] {
-    dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net_name pins} $clock_nets {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-      set x [expr {$x + [microns $pin_x] / [llength $pins]}]
-      set y [expr {$y + [microns $pin_y] / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
-    set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    puts [format "eco: %s at (%.2f, %.2f) um drives %d sinks of %s" [$new_net getName] $x $y [llength $pins] $net_name]
-    lappend clock_reroute [sta::sta_to_db_net [get_nets $net_name]] $new_net
-    incr clock_buffers
-  }
-  if {$setup < 0} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-  }
-}
-
-# Hold: swaps first, then buffers for what they leave
-incr swaps [eco_swap_hold]
-set setup [sta::worst_slack -scene ss -max]
-set hold [sta::worst_slack -scene ff -min]
-set slew_pins [sta::max_slew_violation_count]
-puts [format "eco_swap: %d cells swapped; setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit, %d register clock pins over %s ps" \
-  $swaps $setup $hold $slew_pins [llength [eco_slow_clock_pins]] $::env(ECO_CLOCK_SLEW_PS)]
-if {$hold < $::env(ECO_SWAP_HOLD_MARGIN_PS) && $::env(ECO_NEW_CELLS)} {
-  if {!$cell_round} {
-    eco_open_cell_round
-    set cell_round 1
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
-}
-if {!$cell_round} {
-  puts "eco: threshold-voltage swaps alone, no cell moved and no net routed again"
-  save_stage 8_eco
-  eco_extract_and_report
-  exit
-}
-set before $::eco_before
-set locked $::eco_locked
-
-# Nets whose pins changed: every net of a new or resized cell. Only those
-# cells are free to move in the legalization.
-set touched [dict create]
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] ne $master && ![dict exists $::eco_swapped $name]} {
-    incr resized
-    $inst setPlacementStatus PLACED
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
-if {$clock_buffers > 0} {
-  foreach net $clock_reroute {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Detailed route of the changed nets alone (flow/eco_route.tcl): every other
-# routed net is held as special wires for the route and gets its own wire
-# back afterwards. The access points of the first route are removed first:
-# with them in the database the router crashed while writing its own
-# (signal 11 in dbITerm::setAccessPoint, seen in a trial on run r14's
-# database). Nothing after the detailed route reads them.
-set before [eco_wire_sizes]
-set held [eco_hold_nets touched]
-set access_points 0
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
-  incr access_points
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-puts "eco: $access_points access points of the first route removed"
-set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-if {$failed} {
-  stop "detailed route of the changed nets failed: $message"
-}
-eco_release_nets $held
-eco_check_wires $before $touched
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-filler_placement $fillers
-check_placement -verbose
+set routed_rounds 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # Threshold-voltage swaps need no new cell and no new wire, so they come
+  # first. New cells follow only for what the swaps leave. (Before the
+  # route of changed nets alone, every new cell cost a detailed route of the
+  # whole block: in run r14, 165 new cells took the router 2.5 hours and
+  # then stopped on DRT-1231.)
+  set swaps [eco_swap_clock_slew]
+  eco_figures
+  set cell_round [expr {$setup < 0 || $slew_pins > 0 || $slow_clock_pins > 0}]
+  set clock_buffers 0
+  set clock_reroute {}
+  if {$cell_round && !$::env(ECO_NEW_CELLS)} {
+    puts [format "eco: ECO_NEW_CELLS=0 leaves out the new cells for setup %.1f ps, %d slew pins and %d register clock pins over %s ps" \
+      $setup $slew_pins $slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]
+    set cell_round 0
+  }
+  if {$cell_round} {
+    eco_open_cell_round
+    # Setup is repaired by sizing, threshold swaps and pin swaps alone: on the
+    # detailed-routed database the resizer cannot build a net's tree from the
+    # global routes for buffering (RSZ-0074, seen in run r07). Slew is
+    # repaired with a margin of 10%, since sign-off's session read up to
+    # 332 ps on pins that the flow's read under the 320 ps limit (run r09).
+    if {$slew_pins > 0} {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+    }
+
+    # Buffer the far sinks of a clock leaf. Sign-off holds every register
+    # clock pin to 60 ps at TT, which this session does not load. The one pin
+    # over it in run r09 read 60.6 ps at TT and 68.2 ps here at SS, so 64 ps
+    # at SS stands for about 57 ps at TT. Each leaf net gets one buffer at the
+    # centre of its slow sinks.
+    set clock_nets [dict create]
+    foreach pin [eco_slow_clock_pins] {
+      dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net_name pins} $clock_nets {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+        set x [expr {$x + [microns $pin_x] / [llength $pins]}]
+        set y [expr {$y + [microns $pin_y] / [llength $pins]}]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_clock_buffer -net_name eco_clock_net
+      set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      puts [format "eco: %s at (%.2f, %.2f) um drives %d sinks of %s" [$new_net getName] $x $y [llength $pins] $net_name]
+      lappend clock_reroute [sta::sta_to_db_net [get_nets $net_name]] $new_net
+      incr clock_buffers
+    }
+    if {$setup < 0} {
+      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    }
+  }
+
+
+  # Hold: swaps first, then buffers for what they leave
+  incr swaps [eco_swap_hold]
+  eco_figures
+  puts [format "eco_swap: round %d, %d cells swapped; setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit, %d register clock pins over %s ps" \
+    $round $swaps $setup $hold $slew_pins $slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]
+  if {$hold < $::env(ECO_SWAP_HOLD_MARGIN_PS) && $::env(ECO_NEW_CELLS)} {
+    if {!$cell_round} {
+      eco_open_cell_round
+      set cell_round 1
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+  }
+  if {!$cell_round} {
+    puts "eco: round $round, threshold-voltage swaps alone, no cell moved and no net routed again"
+    break
+  }
+  set masters_before $::eco_before
+  set locked $::eco_locked
+
+  # Nets whose pins changed: every net of a new or resized cell. Only those
+  # cells are free to move in the legalization.
+  set touched [dict create]
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+      incr added
+    } elseif {[dict get $masters_before $name] ne $master && ![dict exists $::eco_swapped $name]} {
+      incr resized
+      $inst setPlacementStatus PLACED
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  puts "eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
+  if {$clock_buffers > 0} {
+    foreach net $clock_reroute {
+      dict set touched [$net getName] $net
+    }
+  }
+  if {[dict size $touched] == 0} {
+    puts "eco: round $round changed no net"
+    filler_placement $fillers
+    break
+  }
+  if {$clock_buffers > 0} {
+    foreach net $clock_reroute {
+      dict set touched [$net getName] $net
+    }
+  }
+  if {[dict size $touched] == 0} {
+    puts "eco: round $round changed no net"
+    filler_placement $fillers
+    break
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Route the changed nets alone (flow/eco_route.tcl): every other routed
+  # net is held as special wires, which both routers read as obstructions
+  # and neither routes, and gets its own wire back afterwards. The access
+  # points of the earlier route are removed first: with them in the
+  # database the router crashed while writing its own (signal 11 in
+  # dbITerm::setAccessPoint, seen in a trial on run r14's database).
+  # Nothing after the detailed route reads them.
+  set wire_sizes [eco_wire_sizes]
+  set held [eco_hold_nets touched]
+  set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+  set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
+  set access_points 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr access_points
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  puts "eco: $access_points access points of the earlier route removed"
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
+  if {$failed} {
+    stop "detailed route of the changed nets failed: $message"
+  }
+  eco_release_nets $held
+  eco_check_wires $wire_sizes $touched
+  set drc [open $report_dir/eco_drc_$round.rpt]
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
+  close $drc
+  puts "eco: round $round, $markers DRC markers from the router"
+  filler_placement $fillers
+  check_placement -verbose
+  incr routed_rounds
+
+  eco_extract_and_report eco_round$round
+  eco_figures
+  if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
+    break
+  }
+}
 save_stage 8_eco
-
-set drc [open $report_dir/eco_drc.rpt]
-set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
-close $drc
-puts "eco: $markers DRC markers from the router"
-
-eco_extract_and_report
+if {$routed_rounds == 0} {
+  eco_extract_and_report eco
+} else {
+  report_corner_timing eco
+  report_gating_slack eco
+}
+eco_figures
+puts [format "eco: %d routed rounds; setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit, %d register clock pins over %s ps at SS" \
+  $routed_rounds $setup $hold $slew_pins $slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]

@@ -175,12 +175,15 @@ proc eco_swap_clock_slew {} {
 }
 
 # Time the patched block on extracted wires
-proc eco_extract_and_report {} {
-  define_process_corner -ext_model_index 0 X
+proc eco_extract_and_report {stage} {
+  if {![info exists ::eco_process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_process_corner 1
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::out_dir/8_eco.spef
   read_spef -corner ss $::out_dir/8_eco.spef
   read_spef -corner ff $::out_dir/8_eco.spef
-  report_corner_timing eco
-  report_gating_slack eco
+  report_corner_timing $stage
+  report_gating_slack $stage
 }

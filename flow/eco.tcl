@@ -19,8 +19,13 @@ source flow/eco_route.tcl
 # Open a round that adds cells: note every cell and its master, to find
 # what the repair touched, take the fillers out and lock every placed cell.
 # The incremental global router is not started: it removes the wires of the
-# nets of every cell swapped while it runs (run r15).
+# nets of every cell swapped while it runs (run r15). The repair estimates
+# the nets that it changes from their placement; every other net keeps its
+# extracted parasitics. (With the global router's routes as the source, the
+# hold repair of a second round crashed in the detailed router's pin access
+# update, signal 11 in GlobalRouter::addDirtyNet, run r15.)
 proc eco_open_cell_round {} {
+  est::set_parasitics_src placement
   set block [ord::get_db_block]
   set ::eco_before [dict create]
   foreach inst [$block getInsts] {

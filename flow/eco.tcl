@@ -70,6 +70,10 @@ if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
   exit
 }
 
+# Every net's wire size at the start: a net that no round changes must end
+# with the same wire
+set initial_sizes [eco_wire_sizes]
+set ever_changed [dict create]
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
@@ -243,6 +247,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   eco_release_nets $held
   eco_check_wires $wire_sizes $touched
+  set ever_changed [dict merge $ever_changed $touched]
   set drc [open $report_dir/eco_drc_$round.rpt]
   set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
   close $drc
@@ -257,6 +262,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
 }
+eco_check_wires $initial_sizes $ever_changed
 save_stage 8_eco
 if {$routed_rounds == 0} {
   eco_extract_and_report eco

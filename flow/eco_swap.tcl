@@ -174,14 +174,19 @@ proc eco_swap_clock_slew {} {
   return $swaps
 }
 
-# Time the patched block on extracted wires
+# Time the patched block on extracted wires. The extraction runs on a saved
+# copy in a session of its own (flow/eco_extract.tcl), so that this
+# session's wires keep the router's encoding.
 proc eco_extract_and_report {stage} {
-  if {![info exists ::eco_process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_process_corner 1
+  set copy $::out_dir/8_eco_extract.odb
+  write_db $copy
+  set ::env(ECO_EXTRACT_ODB) $copy
+  set ::env(ECO_EXTRACT_SPEF) $::out_dir/8_eco.spef
+  if {[catch {exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/eco_extract.tcl \
+        > $::out_dir/logs/8_eco_extract_$stage.log 2>@1} message]} {
+    stop "extraction of the patched block failed: $message"
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::out_dir/8_eco.spef
+  file delete $copy
   read_spef -corner ss $::out_dir/8_eco.spef
   read_spef -corner ff $::out_dir/8_eco.spef
   report_corner_timing $stage

@@ -33,12 +33,15 @@ export ECO_SWAP_HOLD_MARGIN_PS ?= 2
 export ECO_NEW_CELLS ?= 1
 # Rounds of the ECO at most, each extracted before the next
 export ECO_ROUNDS ?= 3
+# Routes of the changed nets at most in a round, each followed by the
+# router's checker around them
+export ECO_DRC_PASSES ?= 4
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
-$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco finish signoff

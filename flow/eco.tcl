@@ -207,51 +207,67 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     filler_placement $fillers
     break
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-
   # Route the changed nets alone (flow/eco_route.tcl): every other routed
   # net is held as special wires, which both routers read as obstructions
-  # and neither routes, and gets its own wire back afterwards. The access
-  # points of the earlier route are removed first: with them in the
-  # database the router crashed while writing its own (signal 11 in
-  # dbITerm::setAccessPoint, seen in a trial on run r14's database).
-  # Nothing after the detailed route reads them.
-  set wire_sizes [eco_wire_sizes]
-  set held [eco_hold_nets touched]
+  # and neither routes, and gets its own wire back afterwards. The router
+  # does not apply the corner-to-corner rule between its wires and special
+  # wires (run r15: three M3.S.6 markers in DRC draws with seeds 1 and 2,
+  # between the rerouted clock leaf and held nets). So once every net is a
+  # signal net again, the router's checker runs around the changed nets,
+  # and the nets of each marker are routed again together, up to
+  # ECO_DRC_PASSES times.
   set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
   set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
-  set access_points 0
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-    incr access_points
-  }
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
+  set to_route $touched
+  for {set pass 1} {1} {incr pass} {
+    dict for {name net} $to_route {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    set wire_sizes [eco_wire_sizes]
+    set held [eco_hold_nets to_route]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
+    # The access points of the earlier route are removed first: with them
+    # in the database the router crashed while writing its own (signal 11
+    # in dbITerm::setAccessPoint, seen in a trial on run r14's database).
+    # Nothing after the detailed route reads them.
+    set access_points 0
+    foreach access_point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $access_point
+      incr access_points
+    }
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+    puts "eco: $access_points access points of the earlier route removed"
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
+    if {$failed} {
+      stop "detailed route of the changed nets failed: $message"
+    }
+    eco_release_nets $held
+    eco_check_wires $wire_sizes $to_route
+    set ever_changed [dict merge $ever_changed $to_route]
+    set drc [open $report_dir/eco_drc_$round.rpt]
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
+    close $drc
+    puts "eco: round $round, pass $pass, $markers DRC markers from the router"
+    set marked [eco_check_drc $ever_changed $report_dir/eco_check_drc_${round}_$pass.rpt]
+    if {[dict size $marked] == 0} {
+      break
+    }
+    if {$pass >= $::env(ECO_DRC_PASSES)} {
+      stop "eco: markers remain around the changed nets after $pass passes ($report_dir/eco_check_drc_${round}_$pass.rpt)"
+    }
+    set to_route $marked
   }
-  puts "eco: $access_points access points of the earlier route removed"
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
-  if {$failed} {
-    stop "detailed route of the changed nets failed: $message"
-  }
-  eco_release_nets $held
-  eco_check_wires $wire_sizes $touched
-  set ever_changed [dict merge $ever_changed $touched]
-  set drc [open $report_dir/eco_drc_$round.rpt]
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
-  close $drc
-  puts "eco: round $round, $markers DRC markers from the router"
   filler_placement $fillers
   check_placement -verbose
   incr routed_rounds

@@ -139,3 +139,104 @@ proc eco_check_wires {before changed} {
   }
   puts "eco_route: [dict size $before] signal nets checked, held wires unchanged, every net of two pins or more routed, [dict size $changed] routed again"
 }
+
+# The router's checker around the nets in the dict `nets` (name -> dbNet),
+# every net a signal net again. A box of each net's pins, widened by 2 um,
+# is checked; boxes that overlap are merged. Returns the signal nets named
+# in the markers that touch a net of `nets` (name -> dbNet) and writes
+# every marker to `report`.
+proc eco_check_drc {nets report} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  dict for {name net} $nets {
+    set box {}
+    foreach iterm [$net getITerms] {
+      set b [[$iterm getInst] getBBox]
+      set box [eco_box_union $box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set b [$pin getBBox]
+        set box [eco_box_union $box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]]
+      }
+    }
+    if {$box ne {}} {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  # Merge overlapping boxes until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      set placed 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        set other [lindex $out $i]
+        lassign $box ax0 ay0 ax1 ay1
+        lassign $other bx0 by0 bx1 by1
+        if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+          lset out $i [eco_box_union $box $other]
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  set marked [dict create]
+  set markers 0
+  set counted 0
+  set all [open $report w]
+  set k 0
+  foreach box $boxes {
+    set part $report.$k
+    drt::check_drc -box $box -output_file $part
+    set file [open $part]
+    set text [read $file]
+    close $file
+    file delete $part
+    puts -nonewline $all $text
+    incr markers [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+    # A marker counts only where one of its shapes is a changed net's:
+    # markers among held nets alone were there before the ECO.
+    foreach {whole names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      set found [dict create]
+      set ours 0
+      foreach src [regexp -all -inline {\S+} $names] {
+        if {[regexp {^net:(.*)$} $src -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set found [$net getName] $net
+            if {[dict exists $nets [$net getName]]} {
+              set ours 1
+            }
+          }
+        }
+      }
+      if {$ours} {
+        incr counted
+        set marked [dict merge $marked $found]
+      }
+    }
+    incr k
+  }
+  close $all
+  puts "eco_route: checker: $markers markers in [llength $boxes] boxes around [dict size $nets] changed nets, $counted on a changed net's shapes, naming [dict size $marked] nets"
+  return $marked
+}
+
+proc eco_box_union {a b} {
+  if {$a eq {}} {
+    return $b
+  }
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+}

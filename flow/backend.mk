@@ -41,7 +41,7 @@ $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
-$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco finish signoff

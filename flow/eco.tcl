@@ -213,9 +213,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # does not apply the corner-to-corner rule between its wires and special
   # wires (run r15: three M3.S.6 markers in DRC draws with seeds 1 and 2,
   # between the rerouted clock leaf and held nets). So once every net is a
-  # signal net again, the router's checker runs around the changed nets,
-  # and the nets of each marker are routed again together, up to
-  # ECO_DRC_PASSES times.
+  # signal net again, the router's checker runs around the changed nets
+  # on a saved copy (in this session it saw none of them), and the nets of
+  # each marker are routed again together, up to ECO_DRC_PASSES times.
   set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
   set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
   set to_route $touched
@@ -259,7 +259,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
     close $drc
     puts "eco: round $round, pass $pass, $markers DRC markers from the router"
-    set marked [eco_check_drc $ever_changed $report_dir/eco_check_drc_${round}_$pass.rpt]
+    set marked [eco_check_drc_saved $ever_changed $report_dir/eco_check_drc_${round}_$pass.rpt]
     if {[dict size $marked] == 0} {
       break
     }

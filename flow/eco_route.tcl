@@ -240,3 +240,45 @@ proc eco_box_union {a b} {
   lassign $b bx0 by0 bx1 by1
   return [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
 }
+
+# eco_check_drc on a saved copy of the database in a session of its own
+# (flow/eco_check_drc.tcl). Returns the nets named as eco_check_drc does.
+proc eco_check_drc_saved {nets report} {
+  set block [ord::get_db_block]
+  set copy $::out_dir/8_eco_check.odb
+  write_db $copy
+  set names $::out_dir/8_eco_check_nets.txt
+  set marked_file $::out_dir/8_eco_check_marked.txt
+  set file [open $names w]
+  foreach name [dict keys $nets] {
+    puts $file $name
+  }
+  close $file
+  file delete $marked_file
+  set ::env(ECO_CHECK_ODB) $copy
+  set ::env(ECO_CHECK_NETS) $names
+  set ::env(ECO_CHECK_MARKED) $marked_file
+  set ::env(ECO_CHECK_REPORT) $report
+  set log $::out_dir/logs/8_eco_check_drc.log
+  if {[catch {exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/eco_check_drc.tcl > $log 2>@1} message]
+      || ![file exists $marked_file]} {
+    stop "the router's checker around the changed nets failed ($log): $message"
+  }
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "eco_route: checker:*" $line]} {
+      puts $line
+    }
+  }
+  close $file
+  set marked [dict create]
+  set file [open $marked_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      dict set marked $name [$block findNet $name]
+    }
+  }
+  close $file
+  file delete $copy $names $marked_file
+  return $marked
+}

@@ -229,10 +229,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set wire_sizes [eco_wire_sizes]
     set held [eco_hold_nets to_route]
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
+    # The global router runs in the first pass of a round only. Run again
+    # in the same session it gave guides that missed the pins of nets held
+    # in the first pass (DRT-0218, run r15), so later passes route with the
+    # guides that the nets already have: the first pass's for the nets it
+    # routed, the first global route's for the others.
+    if {$pass == 1} {
+      foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+      global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
     }
-    global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
     # The access points of the earlier route are removed first: with them
     # in the database the router crashed while writing its own (signal 11
     # in dbITerm::setAccessPoint, seen in a trial on run r14's database).

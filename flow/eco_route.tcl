@@ -9,14 +9,14 @@
 # copied into special wires, and the net is marked special. The router then
 # sees only the changed nets. Afterwards each held net gets its wire back
 # from the global wire, loses the copied special wires and is a signal net
-# again, so its routing is exactly what it was. Held nets lose their global
-# route guides, which nothing after the detailed route reads.
+# again, so its routing is exactly what it was, and its guides come back.
 
 # Hold every signal net that is not in the dict named by `changed_var`
 # (name -> dbNet) and returns the held nets. A net that joins two pins or
 # more and has no wire joins the changed nets: the incremental global router
 # removes the wires of the nets of every cell swapped while it runs (run
 # r15's first ECO lost ten clock nets so).
+set ::eco_guides [dict create]
 proc eco_hold_nets {changed_var} {
   upvar 1 $changed_var changed
   set block [ord::get_db_block]
@@ -66,8 +66,18 @@ proc eco_hold_nets {changed_var} {
       odb::dbWire_destroy $wire
     }
     # The router reads every net's guides, special or not, and stops on the
-    # guides of a net that it does not route (DRT-0218). Nothing after the
-    # detailed route reads them.
+    # guides of a net that it does not route (DRT-0218). They are kept
+    # aside and given back on release, so that a held net can be routed in
+    # a later pass with the guides of the first global route.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides] > 0} {
+      dict set ::eco_guides [$net getName] $guides
+    }
     $net clearGuides
     $net setSpecial
     lappend held $net
@@ -93,6 +103,17 @@ proc eco_release_nets {held} {
       $wire append $kept
       odb::dbWire_destroy $kept
       incr restored
+    }
+    if {[dict exists $::eco_guides [$net getName]]} {
+      foreach guide [dict get $::eco_guides [$net getName]] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested term jumper
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $new setIsConnectedToTerm $term
+        $new setIsJumper $jumper
+      }
+      dict unset ::eco_guides [$net getName]
     }
   }
   puts "eco_route: [llength $held] nets released, $restored wires restored"

@@ -214,8 +214,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # wires (run r15: three M3.S.6 markers in DRC draws with seeds 1 and 2,
   # between the rerouted clock leaf and held nets). So once every net is a
   # signal net again, the router's checker runs around the changed nets
-  # on a saved copy (in this session it saw none of them), and the nets of
-  # each marker are routed again together, up to ECO_DRC_PASSES times.
+  # on a saved copy (in this session it saw none of them), and the changed
+  # nets of each marker are routed again away from it, up to
+  # ECO_DRC_PASSES times.
   set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
   set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
   set to_route $touched
@@ -228,6 +229,21 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     set wire_sizes [eco_wire_sizes]
     set held [eco_hold_nets to_route]
+    # Later passes keep the changed nets' wires out of a 50 nm margin
+    # around each marker's box on its layer, by an obstruction for the
+    # detailed route alone.
+    set obstructions {}
+    if {$pass > 1} {
+      set margin 0.05
+      foreach box $::eco_marker_boxes {
+        lassign $box layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
+          [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
+      }
+      puts "eco: round $round, pass $pass, [llength $obstructions] obstructions around markers"
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     # The global router runs in the first pass of a round only. Run again
     # in the same session it gave guides that missed the pins of nets held
@@ -259,6 +275,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$failed} {
       stop "detailed route of the changed nets failed: $message"
     }
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
     eco_release_nets $held
     eco_check_wires $wire_sizes $to_route
     set ever_changed [dict merge $ever_changed $to_route]
@@ -273,7 +292,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$pass >= $::env(ECO_DRC_PASSES)} {
       stop "eco: markers remain around the changed nets after $pass passes ($report_dir/eco_check_drc_${round}_$pass.rpt)"
     }
-    set to_route $marked
+    # Route again only the changed nets of the markers: routing a held
+    # net again stopped on DRT-0218 in run r15, guides restored or not.
+    set to_route [dict create]
+    dict for {name net} $marked {
+      if {[dict exists $ever_changed $name]} {
+        dict set to_route $name $net
+      }
+    }
   }
   filler_placement $fillers
   check_placement -verbose

@@ -21,6 +21,9 @@ close $file
 set marked [eco_check_drc $nets $::env(ECO_CHECK_REPORT)]
 set file [open $::env(ECO_CHECK_MARKED) w]
 foreach name [dict keys $marked] {
-  puts $file $name
+  puts $file "net $name"
+}
+foreach box $::eco_marker_boxes {
+  puts $file "box $box"
 }
 close $file

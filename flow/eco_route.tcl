@@ -164,8 +164,9 @@ proc eco_check_wires {before changed} {
 # The router's checker around the nets in the dict `nets` (name -> dbNet),
 # every net a signal net again. A box of each net's pins, widened by 2 um,
 # is checked; boxes that overlap are merged. Returns the signal nets named
-# in the markers that touch a net of `nets` (name -> dbNet) and writes
-# every marker to `report`.
+# in the markers that touch a net of `nets` (name -> dbNet), leaves those
+# markers' boxes (layer and um) in ::eco_marker_boxes, and writes every
+# marker to `report`.
 proc eco_check_drc {nets report} {
   set block [ord::get_db_block]
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -212,6 +213,7 @@ proc eco_check_drc {nets report} {
     set boxes $out
   }
   set marked [dict create]
+  set ::eco_marker_boxes {}
   set markers 0
   set counted 0
   set all [open $report w]
@@ -227,7 +229,13 @@ proc eco_check_drc {nets report} {
     incr markers [llength [regexp -all -inline -line {^\s*violation type:} $text]]
     # A marker counts only where one of its shapes is a changed net's:
     # markers among held nets alone were there before the ECO.
-    foreach {whole names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach chunk [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      if {![regexp -line {^\s*srcs:(.*)$} $chunk -> names]} {
+        stop "eco_route: a checker marker without sources: $chunk"
+      }
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk -> bx0 by0 bx1 by1 blayer]} {
+        stop "eco_route: a checker marker without a box: $chunk"
+      }
       set found [dict create]
       set ours 0
       foreach src [regexp -all -inline {\S+} $names] {
@@ -244,6 +252,7 @@ proc eco_check_drc {nets report} {
       if {$ours} {
         incr counted
         set marked [dict merge $marked $found]
+        lappend ::eco_marker_boxes [list $blayer $bx0 $by0 $bx1 $by1]
       }
     }
     incr k
@@ -263,7 +272,8 @@ proc eco_box_union {a b} {
 }
 
 # eco_check_drc on a saved copy of the database in a session of its own
-# (flow/eco_check_drc.tcl). Returns the nets named as eco_check_drc does.
+# (flow/eco_check_drc.tcl). Returns the nets named and sets the boxes as
+# eco_check_drc does.
 proc eco_check_drc_saved {nets report} {
   set block [ord::get_db_block]
   set copy $::out_dir/8_eco_check.odb
@@ -293,10 +303,15 @@ proc eco_check_drc_saved {nets report} {
   }
   close $file
   set marked [dict create]
+  set ::eco_marker_boxes {}
   set file [open $marked_file]
-  foreach name [split [string trim [read $file]] "\n"] {
-    if {$name ne ""} {
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[regexp {^net (.*)$} $line -> name]} {
       dict set marked $name [$block findNet $name]
+    } elseif {[regexp {^box (.*)$} $line -> box]} {
+      lappend ::eco_marker_boxes $box
+    } elseif {$line ne ""} {
+      stop "eco_route: unread line from the checker: $line"
     }
   }
   close $file

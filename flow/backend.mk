@@ -34,8 +34,12 @@ export ECO_NEW_CELLS ?= 1
 # Rounds of the ECO at most, each extracted before the next
 export ECO_ROUNDS ?= 3
 # Routes of the changed nets at most in a round, each followed by the
-# router's checker around them
-export ECO_DRC_PASSES ?= 4
+# router's checker around them. Markers left after the last pass are
+# printed as open and left to the DRC draws. A second pass in the same
+# session routes with the router's design cached from the first (run r15:
+# it drew a wire on a held net, and held nets routed again stopped on
+# DRT-0218), so one pass is the default.
+export ECO_DRC_PASSES ?= 1
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))

@@ -290,7 +290,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       break
     }
     if {$pass >= $::env(ECO_DRC_PASSES)} {
-      stop "eco: markers remain around the changed nets after $pass passes ($report_dir/eco_check_drc_${round}_$pass.rpt)"
+      puts "eco: open: [llength $::eco_marker_boxes] markers on the changed nets' shapes remain after $pass passes ($report_dir/eco_check_drc_${round}_$pass.rpt); the DRC draws judge them"
+      break
     }
     # Route again only the changed nets of the markers: routing a held
     # net again stopped on DRT-0218 in run r15, guides restored or not.

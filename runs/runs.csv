@@ -38,3 +38,13 @@ r12,943dfdc,global route,-6.1,-0.0189,-14.3,0,,22091,97541,repair then a full se
 r13,943dfdc,detailed route,,,,,,,,clean-checkout make signoff of 943dfdc; reproduced r12 to global route exactly; the machine stopped in detailed route (iteration 2) and the run was lost
 r14,eb6aac9,detailed route,7.5,0.0,-3.6,,0,,,clean checkout (began at 6df110f); reproduced r12 to global route; 0 markers after 3.95 h of detailed route; finish on a copy drew 290 M4 stubs and DRC seeds 1 and 4 passed on its GDS
 r14,5b9a653,sign-off,7.7,0.0,2.3,,0,12644.1,93767,make signoff ECO_NEW_CELLS=0 after two buffer-round ECOs did not finish (OOM; DRT-1231 after 3 h); 9 Vt swaps; SIGNOFF FAIL on clocks only (15 clock pins over 60 ps at TT; worst 72.1 ps)
+r15,5ef67b7,eco,1.7,0.0,-8.8,,0,,,continues r14's routed database; ECO routes changed nets alone (others held as special wires); 4 nets in about a minute; 10 clock nets lost their wires to the incremental global router; stopped
+r15,8ccad9a,eco,7.4,0.0,-3.4,,0,,,nets without wire routed too (14 nets; 7 min); hold estimated +2.3 ps before the route with the new buffer's nets unestimated; stopped
+r15,8cc1849,eco,,,,,,,,extracted rounds without the incremental global router; round 2 hold repair crashed (signal 11 in GlobalRouter::addDirtyNet)
+r15,c09971c,sign-off (stopped),7.5,0.0,0.3,,0,,,placement estimates for repaired nets; in-session extraction re-encoded every wire and dropped patch rectangles; lvs: 11 wires missing from the GDS; stopped
+r15,9092bd1,sign-off (stopped),7.5,0.0,0.3,,0,,,extraction on a saved copy; sign-off passed all but two stale pending rows (clock-pin slew now met); DRC seeds 1 and 2: 3 M3.S.6 markers between the rerouted clock leaf and held nets; stopped in own checks
+r15,68bf7c6,eco,7.5,0.0,0.3,,0,,,router's checker in the ECO's session saw no marker; stopped
+r15,21f2824,eco,,,,,,,,checker on a saved copy found the 3 markers; pass 2 stopped on DRT-0218
+r15,4ba3b1c,eco,,,,,,,,guides kept for held nets; pass 2 stopped on DRT-0218
+r15,aea145b,eco,,,,,,,,pass 2 with obstructions drew a wire on a held net: the router keeps the design read in its first call of a session
+r15,a0ad854,sign-off,7.7,0.0,1.8,,3,12644.3,93769,make signoff at a0ad854 (r14 build; stages from the ECO on): 10 swaps and 2 clock buffers; SIGNOFF FAIL on routing only (3 M3 corner-spacing markers between the rerouted clock leaf and held nets; the same 3 in DRC seeds 1 2 4); clock-pin slew 54.8 ps met

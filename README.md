@@ -7,9 +7,9 @@ Viterbi search picks the levels with the lowest rate-distortion cost for the
 group. It is hardened in ASAP7 as one flat block, `granville_trq`, with two
 trellis engines and six `fakeram7_64x256` macros, for an 800 MHz core clock.
 
-![Routed block, run r14](doc/figures/routed_r14.png)
+![Routed block, run r15](doc/figures/routed_r15.png)
 
-The picture is the final database of run r14 (flow/layout_image.py,
+The picture is the final database of run r15 (flow/layout_image.py,
 scaled down with ImageMagick): the input RAMs on the west edge, the output
 banks on the east edge and the two rate RAMs in the centre column, under
 the M8 and M9 supply mesh, with fill cells over the rows.
@@ -17,48 +17,47 @@ the M8 and M9 supply mesh, with fill cells over the rows.
 ## Targets and results
 
 The block is not signed off, and release 1.0 has not been issued. The last
-complete sign-off run is r14: `make signoff SIGNOFF_ARGS=--record
-NUM_THREADS=8 ECO_NEW_CELLS=0` from a clean checkout, whose stages after
-detailed route ran at commit 5b9a653 (runs/r14_clean_checkout_fine_gates.rst).
-The sign-off command gave SIGNOFF FAIL on one check: 15 register clock
-pins over the 60 ps clock-pin slew at TT, worst 72.1 ps. Every other check
-passed, the default DRC draw included. `ECO_NEW_CELLS=0` keeps the timing
-ECO to threshold-voltage swaps, which need no new route; the two clock
-buffers that those 15 pins need were left out because on this machine the
-ECO's detailed route rebuilds the whole block's routing and takes three to
-four hours. The miss is in `signoff/pending`, one row for each mode.
+complete sign-off run is r15: `make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8` at commit a0ad854, in the build folder of run r14 (a clean
+checkout), so that only the stages from the timing ECO on ran again
+(runs/r15_eco_route_of_changed_nets.rst). The sign-off command gave
+SIGNOFF FAIL on one check, `routing`: three corner-to-corner spacing
+markers on M3, between engine 1's clock leaf, which the ECO routed again
+around a new clock buffer, and three nets that it held. The same three are
+the `M3.S.6` markers that the DRC draws with seeds 1, 2 and 4 found. Every
+other check passed, the register clock-pin slew that run r14 missed
+included. The miss is in `signoff/pending`.
 
-Run r14 (commit 5b9a653, clean checkout; sign-off command and own checks
-on its final database):
+Run r15 (commit a0ad854; sign-off command and own checks on its final
+database; the own checks of r14's database where marked):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `clocks` failed (see below); lock, frozen, antenna, rebuilt, levels, faults and record not applicable | r14, 5b9a653 |
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r14 sign-off bench |
-| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r14 sign-off bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (27 and 19 by the design's bench alone) | r14 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r14 sign-off |
-| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r14 sign-off |
-| Final netlist against the RTL | proved | proved, with 63 of 32,782 compare points on 20,000 random cycles | r14 sign-off |
-| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps (SS, both modes) | r14 sign-off |
-| Hold, routed, extracted, every mode and corner | 0 | +2.3 ps (FF, both modes) | r14 sign-off |
-| Router markers | 0 | 0 (the ECO changed no wire) | r14 |
-| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with `--seed 2` and `--seed 3` | r14 sign-off and two further draws |
-| LVS (traced pins and ports) | clean | clean | r14 sign-off |
-| Slew at SS | 320 ps (Liberty) | 0 pins over, worst 317.7 ps | r14 sign-off |
-| Port-register skew | 62.5 ps | 26.0 ps (SS) | r14 sign-off |
-| Register clock-pin slew at TT | 60 ps | 72.1 ps, 15 of 10,266 pins over (fails) | r14 sign-off |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | r14 sign-off |
-| Power at the workload, TT | (reported) | 46.8 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r14 sign-off |
-| Cells | 100,000 (the specification's limit; 1.5 times that for the synthesized netlist) | 81,697 synthesized, 93,767 final | r14 |
-| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (the fine gates removed the enable multiplexers; the outline stays frozen) | r14 |
-| SLVT share | at most 28% | 1.43% | own check on r14 |
-| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r14 |
-| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r14 |
-| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 449.6 ps at SS and 197.1 to 263.1 ps at FF; worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r14 |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.4% and 33.5% of 25.11 mW | own check on r14 |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `routing` failed (3 corner-spacing markers on M3); lock, frozen, antenna, rebuilt, levels, faults and record not applicable | r15, a0ad854 |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r15 sign-off bench |
+| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r15 sign-off bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (27 and 19 by the design's bench alone) | r15 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r15 sign-off |
+| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r15 sign-off |
+| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r15 sign-off |
+| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps (SS, both modes) | r15 sign-off |
+| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps (FF, both modes) | r15 sign-off |
+| Router's checker on the final database | 0 markers | 3 `Corner_Spacing` markers on M3 (fails) | r15 sign-off |
+| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with `--seed 3`; 1, 2 and 2 `M3.S.6` markers with seeds 1, 2 and 4 (the three routing markers); seed 5 not finished | r15 sign-off and further draws |
+| LVS (traced pins and ports) | clean | clean | r15 sign-off |
+| Slew at SS | 320 ps (Liberty) | 0 pins over, worst 317.7 ps | r15 sign-off |
+| Port-register skew | 62.5 ps | 44.2 ps (SS) | r15 sign-off |
+| Register clock-pin slew at TT | 60 ps | 54.8 ps, 0 of 10,266 pins over | r15 sign-off |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | r15 sign-off |
+| Power at the workload, TT | (reported) | 46.8 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r15 sign-off |
+| Cells | 100,000 (the specification's limit; 1.5 times that for the synthesized netlist) | 81,697 synthesized, 93,769 final | r15 |
+| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (the fine gates removed the enable multiplexers; the outline stays frozen) | r15 |
+| SLVT share | at most 28% | 1.43% | own check on r15 |
+| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r15 |
+| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r15 |
+| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 449.6 ps at SS and 197.1 to 263.1 ps at FF; worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r14 (r15's was running when this was written) |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.4% and 33.5% of 25.11 mW | own check on r14 (r15's was running when this was written) |
 | Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.41 + 4.5 = 12.9 mW, 2.62 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r14 |
-
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front
 end's multipliers, the survivor registers and the registers; two engines
@@ -78,37 +77,41 @@ own-checks`).
 Closed: the specification and interface, the reference model and its
 vectors, the RTL at full size, the testbench with its sustained rate,
 latency, coverage and mutant bars, and the flow from RTL to GDS with fine
-clock gating. On run r14 the sign-off command passed every check but one
+clock gating. On run r15 the sign-off command passed every check but one
 in both modes at every corner: the bench, coverage and mutants, the bench
 on the synthesized and final netlists, the RTL proof of the final netlist,
-equivalence, crossings, setup and hold, slew and capacitance,
-port-register skew, routing, LVS, static IR drop, power, and DRC in its
-default draw of windows. The hand-off views were built from r14's final
-database and each was read back (runs/r14_handoff.rst). The power ratios
-are met: the own power check passed on r14's final database, idle 10.4%
-and a quarter 33.5% of 25.11 mW against 15% and 40% (r11, coarse gates
-only: 16.2% and 48.2% of 31.46 mW), and every own check passed.
+equivalence, crossings, setup and hold, slew and capacitance, register
+clock-pin slew, port-register skew, LVS, static IR drop, power, and DRC in
+its default draw of windows. The timing ECO now routes only the nets that
+it changes, with every other net held (flow/eco_route.tcl): run r15's two
+clock buffers took about ten minutes where r14's ECO attempts took hours.
+The power ratios are met on r14's final database, idle 10.4% and a quarter
+33.5% of 25.11 mW against 15% and 40% (r11, coarse gates only: 16.2% and
+48.2% of 31.46 mW); r15 differs from it by two clock buffers, ten
+threshold swaps and four nets' wires. The hand-off views were built from
+r14's final database and each was read back (runs/r14_handoff.rst).
 
 Open:
 
-- Register clock-pin slew at TT (sign-off check `clocks`): 15 pins over
-  60 ps, worst 72.1 ps, on two clock leaves (port registers of the input
-  and engine 1's rate lookup). The ECO's cell round puts a clock buffer at
-  the centre of each leaf's slow sinks, as it did for run r11 (43.6 ps
-  worst there). That round's detailed route took the machine of r14 about
-  as long as the first route, and was left out of r14. Next: the ECO with
-  `ECO_NEW_CELLS=1` (the default), which needs three to four hours here,
-  or a route of the changed nets alone.
-- The release run (`signoff run --release`) on r14's final database:
-  SIGNOFF FAIL on `clocks`, as above, and on `record`, because it was
-  started beside `make signoff` in a second clone whose runs/signoff.csv
-  still held r11's figures (runs/r14_clean_checkout_fine_gates.rst). Release
-  1.0 is not issued.
-- DRC draws: the default draw and seeds 2 and 3 passed on r14's final
-  GDS, and the default draw and seeds 1 and 4 passed on its GDS before the
-  ECO, which differs only in nine clock buffers' threshold flavour. Seed 5
-  has not been run to the end on a GDS of the current flow, and seeds 1
-  and 4 not on the final one.
+- Routing (sign-off check `routing`) and DRC draws: three corner-to-corner
+  spacing markers on M3 (`M3.S.6`, 20 nm), each between engine 1's clock
+  leaf, which the ECO routed again, and a net that it held. The ECO's
+  route holds other nets as special wires, and the router does not apply
+  the corner rule against those; the ECO's checker, run afterwards on a
+  saved copy, finds all three. A second pass that routes the leaf away
+  from them must run in a session of its own, because the router keeps
+  the design that it read in its first call of a session (run r15,
+  attempts 7 to 9), and that is not built yet. The draws with seeds 1, 2
+  and 4 found the same markers and no other class; the default draw and
+  seed 3 passed; seed 5 had not ended. The row is in `signoff/pending`.
+- Release 1.0 is not issued: `make handoff` and the release run
+  (`signoff run --release`) have not been run on r15's final database.
+  On r14's final database the release run gave SIGNOFF FAIL on `clocks`
+  (now met) and on `record` (runs/r14_clean_checkout_fine_gates.rst).
+- The own clock-tree and power checks were still running on r15's final
+  database when this was written; the table gives r14's.
+- Hold at FF is +1.8 ps and setup at SS +7.7 ps; worst data slew at SS is
+  317.7 ps against 320 ps.
 
 Mutants 4 (a register clock gate held open) and 90 (a rate RAM enabled on
 idle cycles) are caught: the sign-off configuration runs the idle and
@@ -158,7 +161,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it took about two and a half hours at eight threads on an earlier machine, while on the current one run r14's detailed route alone took four hours and its sign-off command 72 minutes; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. `ECO_NEW_CELLS=0` keeps the timing ECO to threshold-voltage swaps, with no new cell and no second detailed route (run r14) |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it took about two and a half hours at eight threads on an earlier machine, while on the current one run r14's detailed route alone took four hours and its sign-off command 72 minutes; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, and `ECO_ROUNDS` bounds its extracted rounds |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make handoff` | the hand-off views of release 1.0 in `build/granville_trq/handoff/`, each read back once (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |

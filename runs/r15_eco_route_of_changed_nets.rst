@@ -258,9 +258,17 @@ two at a time, beside the sign-off run)::
     --seed 2: FAIL, 2 M3.S.6 markers at (81.82, 23.90) and (85.42, 23.79) um
     --seed 3: PASS
     --seed 4: FAIL, 2 M3.S.6 markers at (81.82, 23.90) and (85.42, 23.79) um
+    --seed 5: PASS
 
-No other class was found. Seed 5 had not ended when this record was
-written.
+No other class was found.
+
+Own checks on the final database (``make own-checks`` inside ``make
+signoff``): reset X (0 unknown outputs in 401 clk and 47 apb_clk samples),
+scan shift (16 of 16 chains), SLVT share (1.43% of 93,769 cells) and
+utilization (57.24%) passed; the clock tree reported ``clk`` register
+arrivals of 346.4 to 474.7 ps at SS and 197.2 to 281.4 ps at FF, and a
+worst tree slew of 251.9 ps at SS at engine 0's rate RAM clock pin. The
+power check was still running when this record was written.
 
 Insertion delay (``make insertion-delay`` on the final database of
 9092bd1, whose clock tree and wires are those of a0ad854)::

@@ -43,7 +43,7 @@ database; the own checks of r14's database where marked):
 | Setup, routed, extracted, every mode and corner | 0 | +7.7 ps (SS, both modes) | r15 sign-off |
 | Hold, routed, extracted, every mode and corner | 0 | +1.8 ps (FF, both modes) | r15 sign-off |
 | Router's checker on the final database | 0 markers | 3 `Corner_Spacing` markers on M3 (fails) | r15 sign-off |
-| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with `--seed 3`; 1, 2 and 2 `M3.S.6` markers with seeds 1, 2 and 4 (the three routing markers); seed 5 not finished | r15 sign-off and further draws |
+| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with seeds 3 and 5; 1, 2 and 2 `M3.S.6` markers with seeds 1, 2 and 4 (the three routing markers) | r15 sign-off and further draws |
 | LVS (traced pins and ports) | clean | clean | r15 sign-off |
 | Slew at SS | 320 ps (Liberty) | 0 pins over, worst 317.7 ps | r15 sign-off |
 | Port-register skew | 62.5 ps | 44.2 ps (SS) | r15 sign-off |
@@ -55,7 +55,7 @@ database; the own checks of r14's database where marked):
 | SLVT share | at most 28% | 1.43% | own check on r15 |
 | No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r15 |
 | Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r15 |
-| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 449.6 ps at SS and 197.1 to 263.1 ps at FF; worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r14 (r15's was running when this was written) |
+| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 474.7 ps at SS and 197.2 to 281.4 ps at FF (r14: to 449.6 and 263.1 ps, before the two clock buffers); worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r15 |
 | Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.4% and 33.5% of 25.11 mW | own check on r14 (r15's was running when this was written) |
 | Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.41 + 4.5 = 12.9 mW, 2.62 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r14 |
 The plan's estimate of about 50,000 cells was corrected to about 110,000
@@ -103,13 +103,13 @@ Open:
   the design that it read in its first call of a session (run r15,
   attempts 7 to 9), and that is not built yet. The draws with seeds 1, 2
   and 4 found the same markers and no other class; the default draw and
-  seed 3 passed; seed 5 had not ended. The row is in `signoff/pending`.
+  seeds 3 and 5 passed. The row is in `signoff/pending`.
 - Release 1.0 is not issued: `make handoff` and the release run
   (`signoff run --release`) have not been run on r15's final database.
   On r14's final database the release run gave SIGNOFF FAIL on `clocks`
   (now met) and on `record` (runs/r14_clean_checkout_fine_gates.rst).
-- The own clock-tree and power checks were still running on r15's final
-  database when this was written; the table gives r14's.
+- The own power check was still running on r15's final database when
+  this was written; the table gives r14's.
 - Hold at FF is +1.8 ps and setup at SS +7.7 ps; worst data slew at SS is
   317.7 ps against 320 ps.
 

@@ -370,7 +370,7 @@ that ``make signoff`` runs), with the worst points at the header RAM of the
 input on VDD and at a clock buffer at (103.4, 17.3) um on VSS. That leaves
 1.90% on VDD (13.3 mV at 0.7 V) and 1.96% on VSS for the chip grid, the
 bumps and the package. The drop was computed with the block drawing
-46.8 mW at the workload (run r14), of which 31.8 mW is charged to the six
+46.8 mW at the workload (run r15), of which 31.8 mW is charged to the six
 RAMs, more than the 18 mW that the power table counts for them.
 
 Scan and test mode
@@ -456,16 +456,16 @@ the rate. ``make check-power`` measures the
 standard cells again.
 
 ==========  ========================  ==========  =======
-Load        Standard cells (r14)      Six RAMs    Total
+Load        Standard cells (r15)      Six RAMs    Total
 ==========  ========================  ==========  =======
 full load   25.11 mW                  18.0 mW     43.1 mW
-a quarter   8.41 mW                   4.5 mW      12.9 mW
-idle        2.62 mW                   1.8 mW      4.4 mW
+a quarter   8.42 mW                   4.5 mW      12.9 mW
+idle        2.63 mW                   1.8 mW      4.4 mW
 ==========  ========================  ==========  =======
 
 The standard cells draw 33.5% of their full-load power at a
-quarter of the rate and 10.4% idle, within the specification's 40% and
-15%. Of the full-load figure, the clock tree takes 7.48 mW, register
+quarter of the rate and 10.5% idle, within the specification's 40% and
+15%. Of the full-load figure, the clock tree takes 7.49 mW, register
 internal power 6.48 mW, other logic 11.09 mW and leakage 0.06 mW. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power was not measured at SS or FF.

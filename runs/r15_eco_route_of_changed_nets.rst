@@ -268,7 +268,15 @@ scan shift (16 of 16 chains), SLVT share (1.43% of 93,769 cells) and
 utilization (57.24%) passed; the clock tree reported ``clk`` register
 arrivals of 346.4 to 474.7 ps at SS and 197.2 to 281.4 ps at FF, and a
 worst tree slew of 251.9 ps at SS at engine 0's rate RAM clock pin. The
-power check was still running when this record was written.
+power check passed::
+
+    power: load          cells_mw   srams_mw     total_mw
+    power: workload        25.113      18.00       43.113
+    power: quarter          8.415       4.50       12.915
+    power: idle             2.626       1.80        4.426
+    PASS power: idle 10.5%, quarter 33.5% of 25.113 mW at full load
+    own checks: all 6 passed
+    make signoff failed: signoff
 
 Insertion delay (``make insertion-delay`` on the final database of
 9092bd1, whose clock tree and wires are those of a0ad854)::

@@ -29,7 +29,7 @@ other check passed, the register clock-pin slew that run r14 missed
 included. The miss is in `signoff/pending`.
 
 Run r15 (commit a0ad854; sign-off command and own checks on its final
-database; the own checks of r14's database where marked):
+database):
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,8 +56,8 @@ database; the own checks of r14's database where marked):
 | No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r15 |
 | Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r15 |
 | Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 474.7 ps at SS and 197.2 to 281.4 ps at FF (r14: to 449.6 and 263.1 ps, before the two clock buffers); worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r15 |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.4% and 33.5% of 25.11 mW | own check on r14 (r15's was running when this was written) |
-| Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.41 + 4.5 = 12.9 mW, 2.62 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r14 |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | own check on r15 |
+| Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 4.5 = 12.9 mW, 2.63 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r15 |
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front
 end's multipliers, the survivor registers and the registers; two engines
@@ -85,10 +85,9 @@ clock-pin slew, port-register skew, LVS, static IR drop, power, and DRC in
 its default draw of windows. The timing ECO now routes only the nets that
 it changes, with every other net held (flow/eco_route.tcl): run r15's two
 clock buffers took about ten minutes where r14's ECO attempts took hours.
-The power ratios are met on r14's final database, idle 10.4% and a quarter
+The power ratios are met on r15's final database, idle 10.5% and a quarter
 33.5% of 25.11 mW against 15% and 40% (r11, coarse gates only: 16.2% and
-48.2% of 31.46 mW); r15 differs from it by two clock buffers, ten
-threshold swaps and four nets' wires. The hand-off views were built from
+48.2% of 31.46 mW), and all six own checks passed. The hand-off views were built from
 r14's final database and each was read back (runs/r14_handoff.rst).
 
 Open:
@@ -108,8 +107,6 @@ Open:
   (`signoff run --release`) have not been run on r15's final database.
   On r14's final database the release run gave SIGNOFF FAIL on `clocks`
   (now met) and on `record` (runs/r14_clean_checkout_fine_gates.rst).
-- The own power check was still running on r15's final database when
-  this was written; the table gives r14's.
 - Hold at FF is +1.8 ps and setup at SS +7.7 ps; worst data slew at SS is
   317.7 ps against 320 ps.
 

@@ -33,19 +33,20 @@ export ECO_SWAP_HOLD_MARGIN_PS ?= 2
 export ECO_NEW_CELLS ?= 1
 # Rounds of the ECO at most, each extracted before the next
 export ECO_ROUNDS ?= 3
-# Routes of the changed nets at most in a round, each followed by the
-# router's checker around them. Markers left after the last pass are
-# printed as open and left to the DRC draws. A second pass in the same
-# session routes with the router's design cached from the first (run r15:
-# it drew a wire on a held net, and held nets routed again stopped on
-# DRT-0218), so one pass is the default.
-export ECO_DRC_PASSES ?= 1
+# Passes of the router's checker around the changed nets after the ECO's
+# rounds (flow/eco_drc.tcl), each a session of its own that routes the
+# changed nets of any marker again around it. The router does not apply the
+# corner-to-corner rule between its wires and the held nets (run r15), and
+# in one session it keeps its design from the first route, so every pass
+# is a session of its own. Markers left after the last pass are printed as
+# open and left to the DRC draws.
+export ECO_DRC_PASSES ?= 3
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
-$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco finish signoff
@@ -79,8 +80,18 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_drt.odb $(HASH_DIR)/fill
 $(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco
 	@echo "timing ECO"
 	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f 'eco %e s %M kB' \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/8_eco.log 2>&1
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/8_eco.log 2>&1 \
+	  || { rm -f $@; exit 1; }
 	@grep -E '^eco:' $(LOG_DIR)/8_eco.log
+	@if [ -s $(OUT_DIR)/8_eco_changed.txt ]; then \
+	  for pass in $$(seq 2 $$(($(ECO_DRC_PASSES) + 1))); do \
+	    NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco pass $$pass %e s %M kB" \
+	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_drc.tcl > $(LOG_DIR)/8_eco_pass$$pass.log 2>&1 \
+	      || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_pass$$pass.log; rm -f $@; exit 1; }; \
+	    grep -E '^eco' $(LOG_DIR)/8_eco_pass$$pass.log; \
+	    [ "$$(cat $(OUT_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
+	  done; \
+	fi
 
 # Write each timing model in a session of its own, since with both corners
 # loaded the fast model takes the slow clock-to-output delays.

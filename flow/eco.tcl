@@ -67,6 +67,7 @@ puts "eco_before: $slew_pins pins over their slew limit, $slow_clock_pins regist
 if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
   puts "eco: setup, hold and slew met on extracted wires, database unchanged"
   save_stage 8_eco
+  close [open $out_dir/8_eco_changed.txt w]
   exit
 }
 
@@ -197,111 +198,55 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     filler_placement $fillers
     break
   }
-  if {$clock_buffers > 0} {
-    foreach net $clock_reroute {
-      dict set touched [$net getName] $net
-    }
-  }
-  if {[dict size $touched] == 0} {
-    puts "eco: round $round changed no net"
-    filler_placement $fillers
-    break
-  }
   # Route the changed nets alone (flow/eco_route.tcl): every other routed
   # net is held as special wires, which both routers read as obstructions
   # and neither routes, and gets its own wire back afterwards. The router
   # does not apply the corner-to-corner rule between its wires and special
   # wires (run r15: three M3.S.6 markers in DRC draws with seeds 1 and 2,
-  # between the rerouted clock leaf and held nets). So once every net is a
-  # signal net again, the router's checker runs around the changed nets
-  # on a saved copy (in this session it saw none of them), and the changed
-  # nets of each marker are routed again away from it, up to
-  # ECO_DRC_PASSES times.
-  set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
-  set clock_layers $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+  # between the rerouted clock leaf and held nets). The router's checker
+  # therefore runs around the changed nets after the last round, in the
+  # passes of flow/eco_drc.tcl, each a session of its own.
   set to_route $touched
-  for {set pass 1} {1} {incr pass} {
-    dict for {name net} $to_route {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    set wire_sizes [eco_wire_sizes]
-    set held [eco_hold_nets to_route]
-    # Later passes keep the changed nets' wires out of a 50 nm margin
-    # around each marker's box on its layer, by an obstruction for the
-    # detailed route alone.
-    set obstructions {}
-    if {$pass > 1} {
-      set margin 0.05
-      foreach box $::eco_marker_boxes {
-        lassign $box layer_name x0 y0 x1 y1
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        lappend obstructions [odb::dbObstruction_create $block $layer \
-          [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
-          [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
-      }
-      puts "eco: round $round, pass $pass, [llength $obstructions] obstructions around markers"
-    }
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    # The global router runs in the first pass of a round only. Run again
-    # in the same session it gave guides that missed the pins of nets held
-    # in the first pass (DRT-0218, run r15), so later passes route with the
-    # guides that the nets already have: the first pass's for the nets it
-    # routed, the first global route's for the others.
-    if {$pass == 1} {
-      foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
-      global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
-    }
-    # The access points of the earlier route are removed first: with them
-    # in the database the router crashed while writing its own (signal 11
-    # in dbITerm::setAccessPoint, seen in a trial on run r14's database).
-    # Nothing after the detailed route reads them.
-    set access_points 0
-    foreach access_point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $access_point
-      incr access_points
-    }
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-      }
-    }
-    puts "eco: $access_points access points of the earlier route removed"
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
-    if {$failed} {
-      stop "detailed route of the changed nets failed: $message"
-    }
-    foreach obstruction $obstructions {
-      odb::dbObstruction_destroy $obstruction
-    }
-    eco_release_nets $held
-    eco_check_wires $wire_sizes $to_route
-    set ever_changed [dict merge $ever_changed $to_route]
-    set drc [open $report_dir/eco_drc_$round.rpt]
-    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
-    close $drc
-    puts "eco: round $round, pass $pass, $markers DRC markers from the router"
-    set marked [eco_check_drc_saved $ever_changed $report_dir/eco_check_drc_${round}_$pass.rpt]
-    if {[dict size $marked] == 0} {
-      break
-    }
-    if {$pass >= $::env(ECO_DRC_PASSES)} {
-      puts "eco: open: [llength $::eco_marker_boxes] markers on the changed nets' shapes remain after $pass passes ($report_dir/eco_check_drc_${round}_$pass.rpt); the DRC draws judge them"
-      break
-    }
-    # Route again only the changed nets of the markers: routing a held
-    # net again stopped on DRT-0218 in run r15, guides restored or not.
-    set to_route [dict create]
-    dict for {name net} $marked {
-      if {[dict exists $ever_changed $name]} {
-        dict set to_route $name $net
-      }
+  dict for {name net} $to_route {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
+  set wire_sizes [eco_wire_sizes]
+  set held [eco_hold_nets to_route]
+  set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $report_dir/eco_congestion_$round.rpt
+  # The access points of the earlier route are removed first: with them
+  # in the database the router crashed while writing its own (signal 11
+  # in dbITerm::setAccessPoint, seen in a trial on run r14's database).
+  # Nothing after the detailed route reads them.
+  set access_points 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr access_points
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  puts "eco: $access_points access points of the earlier route removed"
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
+  if {$failed} {
+    stop "detailed route of the changed nets failed: $message"
+  }
+  eco_release_nets $held
+  eco_check_wires $wire_sizes $to_route
+  set ever_changed [dict merge $ever_changed $to_route]
+  set drc [open $report_dir/eco_drc_$round.rpt]
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $drc]]]
+  close $drc
+  puts "eco: round $round, $markers DRC markers from the router"
   filler_placement $fillers
   check_placement -verbose
   incr routed_rounds
@@ -314,6 +259,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 eco_check_wires $initial_sizes $ever_changed
 save_stage 8_eco
+# The changed nets, for the checker's passes (flow/eco_drc.tcl)
+set file [open $out_dir/8_eco_changed.txt w]
+foreach name [dict keys $ever_changed] {
+  puts $file $name
+}
+close $file
 if {$routed_rounds == 0} {
   eco_extract_and_report eco
 } else {

@@ -12,13 +12,13 @@ the clock, reset and test ports are on the south edge. What each port carries
 is specified in the interface specification (Granville-TRQ interface).
 
 A figure marked with a run was measured on that run's final database,
-unless it says otherwise. Release 1.0 has not been issued yet. Run r15's
-final database failed one sign-off check, three corner-to-corner spacing
-markers on M3 left by the timing ECO's route, and passed every other, the
-clock-pin slew that run r14 missed included. ``make handoff`` builds the
-views of this note from the final database; it was last run on r14's
-(runs/r14_handoff.rst), not yet on r15's, and those views are not a
-release.
+unless it says otherwise. This note is of release 1.0, the final database
+of run r16 (commit 7c8cd78 of the flow), which the sign-off command passed
+in ``make signoff`` (run r17, commit 2e28a16) and in the release run
+(``signoff run --release``), with the DRC draws of seeds 1 to 5 clean
+(runs/r16_eco_checker_passes.rst). ``make handoff`` builds the views of
+this note from the final database; each was read back once on r16's
+(runs/r16_handoff.rst).
 
 Pin map
 -------
@@ -187,7 +187,7 @@ The gated and ungated branches are balanced to within 10 ps of each other
 at SS by delay buffers at the branch roots, and the RAM clock pins hang on
 ungated branches. ``apb_clk`` clocks only the APB half of the bridge.
 
-The insertion delay below was measured on run r15 at each corner, in an
+The insertion delay below was measured on run r16 at each corner, in an
 OpenROAD session of its own, with the functional constraints and the extracted
 parasitics of the final database. Each flip-flop's arrival is taken midway
 between its early and late arrival, so the 5% on-chip-variation derate
@@ -199,16 +199,16 @@ the first buffer. Subtract it to get the delay from the pin itself.
 =====================  ===========  ==========  ======  ======  ======  ======
 Corner                 Clock        Flip-flops  Min     Mean    Max     Driver
 =====================  ===========  ==========  ======  ======  ======  ======
-SS, 0.63 V, 100 C      ``clk``      10,180      372.2   398.0   443.2   36.0
+SS, 0.63 V, 100 C      ``clk``      10,180      372.2   398.0   442.9   36.0
 SS, 0.63 V, 100 C      ``apb_clk``  86          128.6   138.0   147.9   17.4
-FF, 0.77 V, 0 C        ``clk``      10,180      211.7   227.6   263.4   15.6
+FF, 0.77 V, 0 C        ``clk``      10,180      211.7   227.6   263.2   15.6
 FF, 0.77 V, 0 C        ``apb_clk``  86          74.5    79.4    84.7    8.9
 =====================  ===========  ==========  ======  ======  ======  ======
 
 Times are in ps. ``make insertion-delay`` measures them again from
 build/granville_trq/final.odb and final.spef and prints one line per clock and
 corner, starting with ``insertion:``. The latest arrival at SS rose from
-420.2 ps (run r14) to 443.2 ps; the only cells that run r15's ECO added to
+420.2 ps (run r14) to 442.9 ps; the only cells that the ECO of runs r15 and r16 added to
 the tree are two clock buffers for register clock-pin slew, in front of ten
 input port registers and five registers of engine 1's rate lookup, and the
 other tree changes were threshold swaps to faster cells.
@@ -318,7 +318,7 @@ The budgets assume the following of the chip and the neighbours:
 
 - The chip's clock tree delivers each neighbour's clock edge at the block's
   mean register arrival (the mean insertion delay under Clocks). The block's
-  own port registers lie within 44.2 ps of that mean at SS (run r15; 26.0 ps
+  own port registers lie within 44.2 ps of that mean at SS (run r16; 26.0 ps
   in run r14, before the ECO's clock buffer in front of ten of them).
 - The parser abuts the west edge. It delivers each input beat to the pins
   within 500 ps of the clock edge, and its capture of ``in_ready`` takes at
@@ -365,12 +365,12 @@ bumps, and its drop must be computed again.
 
 Static IR drop is judged against 3% per rail for the whole supply path. With
 the supply held ideal at these 30 sites, the block itself drops 1.10% on VDD
-(7.7 mV) and 1.04% on VSS (7.3 mV) (run r15, from the sign-off command
+(7.7 mV) and 1.04% on VSS (7.3 mV) (run r16, from the sign-off command
 that ``make signoff`` runs), with the worst points at the header RAM of the
 input on VDD and at a clock buffer at (103.4, 17.3) um on VSS. That leaves
 1.90% on VDD (13.3 mV at 0.7 V) and 1.96% on VSS for the chip grid, the
 bumps and the package. The drop was computed with the block drawing
-46.8 mW at the workload (run r15), of which 31.8 mW is charged to the six
+46.8 mW at the workload (run r16), of which 31.8 mW is charged to the six
 RAMs, more than the 18 mW that the power table counts for them.
 
 Scan and test mode
@@ -456,7 +456,7 @@ the rate. ``make check-power`` measures the
 standard cells again.
 
 ==========  ========================  ==========  =======
-Load        Standard cells (r15)      Six RAMs    Total
+Load        Standard cells (r16)      Six RAMs    Total
 ==========  ========================  ==========  =======
 full load   25.11 mW                  18.0 mW     43.1 mW
 a quarter   8.42 mW                   4.5 mW      12.9 mW

@@ -48,3 +48,7 @@ r15,21f2824,eco,,,,,,,,checker on a saved copy found the 3 markers; pass 2 stopp
 r15,4ba3b1c,eco,,,,,,,,guides kept for held nets; pass 2 stopped on DRT-0218
 r15,aea145b,eco,,,,,,,,pass 2 with obstructions drew a wire on a held net: the router keeps the design read in its first call of a session
 r15,a0ad854,sign-off,7.7,0.0,1.8,,3,12644.3,93769,make signoff at a0ad854 (r14 build; stages from the ECO on): 10 swaps and 2 clock buffers; SIGNOFF FAIL on routing only (3 M3 corner-spacing markers between the rerouted clock leaf and held nets; the same 3 in DRC seeds 1 2 4); clock-pin slew 54.8 ps met
+r16,7c8cd78,eco,7.5,0.0,0.3,,0,,,ECO as r15 then checker passes in sessions of their own: pass 2 routed engine 1's clock leaf again around 3 obstructions; pass 3 found 0 markers on changed nets
+r16,7c8cd78,sign-off,7.7,0.0,1.8,,0,12644.3,93769,make signoff at 7c8cd78 (r14 build; stages from the ECO on): SIGNOFF FAIL only on the stale routing row of signoff/pending (router's checker 0 markers); own checks 6 of 6 (idle 10.5% quarter 33.5%); DRC seeds 1 2 clean
+r17,2e28a16,sign-off,7.7,0.0,1.8,,0,12644.3,93769,make signoff at 2e28a16 on r16's final database (pending row removed; flow up to date): SIGNOFF PASS 27 checks; own checks 6 of 6; make signoff exit 0
+r16,2e28a16,release,7.7,0.0,1.8,,0,12644.3,93769,signoff run --release on r16's final database after make signoff and make handoff: SIGNOFF PASS 28 checks incl. record; DRC seeds 1 to 5 clean

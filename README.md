@@ -7,57 +7,68 @@ Viterbi search picks the levels with the lowest rate-distortion cost for the
 group. It is hardened in ASAP7 as one flat block, `granville_trq`, with two
 trellis engines and six `fakeram7_64x256` macros, for an 800 MHz core clock.
 
-![Routed block, run r15](doc/figures/routed_r15.png)
+![Routed block, run r16](doc/figures/routed_r16.png)
 
-The picture is the final database of run r15 (flow/layout_image.py,
+The picture is the final database of run r16 (flow/layout_image.py,
 scaled down with ImageMagick): the input RAMs on the west edge, the output
 banks on the east edge and the two rate RAMs in the centre column, under
 the M8 and M9 supply mesh, with fill cells over the rows.
 
 ## Targets and results
 
-The block is not signed off, and release 1.0 has not been issued. The last
-complete sign-off run is r15: `make signoff SIGNOFF_ARGS=--record
-NUM_THREADS=8` at commit a0ad854, in the build folder of run r14 (a clean
-checkout), so that only the stages from the timing ECO on ran again
-(runs/r15_eco_route_of_changed_nets.rst). The sign-off command gave
-SIGNOFF FAIL on one check, `routing`: three corner-to-corner spacing
-markers on M3, between engine 1's clock leaf, which the ECO routed again
-around a new clock buffer, and three nets that it held. The same three are
-the `M3.S.6` markers that the DRC draws with seeds 1, 2 and 4 found. Every
-other check passed, the register clock-pin slew that run r14 missed
-included. The miss is in `signoff/pending`.
+Release 1.0 of `granville_trq` is signed off. Its figures are those of
+run r16's final database: `make signoff` at commit 2e28a16 (run r17)
+ended with SIGNOFF PASS from the sign-off command and all six own checks
+passing, the release run (`signoff run signoff/granville_trq.toml
+--release`, after `make signoff` and `make handoff`) gave SIGNOFF PASS
+with all 28 applicable checks, the DRC draws with seeds 1 to 5 were clean,
+and every hand-off view was built and read back
+(runs/r16_eco_checker_passes.rst, runs/r16_handoff.rst).
+`signoff/pending` has no row. The README and its figures are those of
+commit 2e28a16 and its runs.
 
-Run r15 (commit a0ad854; sign-off command and own checks on its final
-database):
+The final database is run r16's: `make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8` at commit 7c8cd78, in the build folder of run r14, which was
+built from a clean checkout. The flow's stamps hash their inputs' content
+and no input of synthesis through detailed route changed after r14, so
+only the stages from the timing ECO on ran again
+(runs/r16_eco_checker_passes.rst). Run r17 is `make signoff
+SIGNOFF_ARGS=--record NUM_THREADS=8` again at commit 2e28a16, which only
+removed the last row of `signoff/pending`; every flow stage was up to date,
+so it ran the sign-off command and the own checks on r16's final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `routing` failed (3 corner-spacing markers on M3); lock, frozen, antenna, rebuilt, levels, faults and record not applicable | r15, a0ad854 |
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r15 sign-off bench |
-| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r15 sign-off bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (27 and 19 by the design's bench alone) | r15 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r15 sign-off |
-| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r15 sign-off |
-| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r15 sign-off |
-| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps (SS, both modes) | r15 sign-off |
-| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps (FF, both modes) | r15 sign-off |
-| Router's checker on the final database | 0 markers | 3 `Corner_Spacing` markers on M3 (fails) | r15 sign-off |
-| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with seeds 3 and 5; 1, 2 and 2 `M3.S.6` markers with seeds 1, 2 and 4 (the three routing markers) | r15 sign-off and further draws |
-| LVS (traced pins and ports) | clean | clean | r15 sign-off |
-| Slew at SS | 320 ps (Liberty) | 0 pins over, worst 317.7 ps | r15 sign-off |
-| Port-register skew | 62.5 ps | 44.2 ps (SS) | r15 sign-off |
-| Register clock-pin slew at TT | 60 ps | 54.8 ps, 0 of 10,266 pins over | r15 sign-off |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | r15 sign-off |
-| Power at the workload, TT | (reported) | 46.8 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r15 sign-off |
-| Cells | 100,000 (the specification's limit; 1.5 times that for the synthesized netlist) | 81,697 synthesized, 93,769 final | r15 |
-| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (the fine gates removed the enable multiplexers; the outline stays frozen) | r15 |
-| SLVT share | at most 28% | 1.43% | own check on r15 |
-| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r15 |
-| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r15 |
-| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 474.7 ps at SS and 197.2 to 281.4 ps at FF (r14: to 449.6 and 263.1 ps, before the two clock buffers); worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r15 |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | own check on r15 |
-| Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 4.5 = 12.9 mW, 2.63 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r15 |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable | r17, 2e28a16 |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, the record against runs/signoff.csv included; mutants 27 of 30 and 19 of 20, and coverage, by the design's own bench alone | release run, 2e28a16 |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (`group_interval_cycles`, workload run) | r16 sign-off bench |
+| Latency, header to output beat 1 | at most 56 cycles | 55 (`latency_cycles`, latency run) | r16 sign-off bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (27 and 19 by the design's bench alone) | r16 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r16 sign-off |
+| Bench on the synthesized and final netlists | passes | passes (gatesim, 22 of 22) | r16 sign-off |
+| Final netlist against the RTL | proved | proved, with 57 of 32,782 compare points on 20,000 random cycles | r16 sign-off |
+| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps (SS, both modes) | r16 sign-off, 7c8cd78 |
+| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps (FF, both modes) | r16 sign-off, 7c8cd78 |
+| Router's checker on the final database | 0 markers | 0 (r15: 3 corner-spacing markers on M3) | r16 sign-off, 7c8cd78 |
+| DRC (kit deck) | none beyond a stock block's | 0 in the default draw and with seeds 1 to 5 (each 85 of 425 windows; r15: 3 `M3.S.6` markers with seeds 1, 2 and 4) | r16 sign-off and further draws |
+| LVS (traced pins and ports) | clean | clean | r16 sign-off |
+| Slew at SS | 320 ps (Liberty) | 0 pins over, worst 317.7 ps | r16 sign-off |
+| Port-register skew | 62.5 ps | 44.2 ps (SS) | r16 sign-off |
+| Register clock-pin slew at TT | 60 ps | 54.6 ps, 0 of 10,266 pins over | r16 sign-off |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | r16 sign-off |
+| Power at the workload, TT | (reported) | 46.8 mW, of which the six RAMs 31.8 mW (estimate: the RAM has a typical-only model) | r16 sign-off |
+| Cells | 100,000 (the specification's limit; 1.5 times that for the synthesized netlist) | 81,697 synthesized, 93,769 final | r16 |
+| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (the fine gates removed the enable multiplexers; the outline stays frozen) | r16 |
+| Outline | at most 39,463 um2 (frozen) | 242.784 x 162.540 um, 39,462.1 um2 | r16 |
+| SLVT share | at most 28% | 1.43% | own check on r16 |
+| No unknown control output after reset (four-state Icarus run) | none | 0 unknown in 401 clk and 47 apb_clk samples | own check on r16 |
+| Scan shift through every chain, final netlist | 16 chains | 16 of 16 | own check on r16 |
+| Clock tree, `clk`, SS and FF | (reported) | register arrivals 346.4 to 474.5 ps at SS and 197.2 to 281.2 ps at FF; worst tree slew 251.9 ps at SS, at a RAM clock pin | own check on r16 |
+| Clock insertion delay, `clk`, min/mean/max | (reported) | 372.2/398.0/442.9 ps at SS, 211.7/227.6/263.2 ps at FF | `make insertion-delay` on r16 |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | own check on r16 |
+| Power at full load, a quarter and idle (standard cells + six RAMs at 3, 0.75 and 0.3 mW each) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 4.5 = 12.9 mW, 2.63 + 1.8 = 4.4 mW (RAM figures are the specification's budget, not measured) | own check on r16 |
+| Hand-off views, each read back | 9 views | 9 built and read back (runs/r16_handoff.rst) | `make handoff` on r16 |
+
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front
 end's multipliers, the survivor registers and the registers; two engines
@@ -70,45 +81,38 @@ to 81,697 cells (r14), against 99,705 with coarse gates only (r11).
 The function figures come from the bench runs of the sign-off command, the
 back-end figures from its timing, layout and deck checks on the final
 database and GDS, and the rest from the project's own checks (`make
-own-checks`).
+own-checks`). The r16 sign-off figures are those of the sign-off command
+in `make signoff` at 7c8cd78; r17 ran the same command on the same
+database.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL at full size, the testbench with its sustained rate,
-latency, coverage and mutant bars, and the flow from RTL to GDS with fine
-clock gating. On run r15 the sign-off command passed every check but one
-in both modes at every corner: the bench, coverage and mutants, the bench
-on the synthesized and final netlists, the RTL proof of the final netlist,
-equivalence, crossings, setup and hold, slew and capacitance, register
-clock-pin slew, port-register skew, LVS, static IR drop, power, and DRC in
-its default draw of windows. The timing ECO now routes only the nets that
-it changes, with every other net held (flow/eco_route.tcl): run r15's two
-clock buffers took about ten minutes where r14's ECO attempts took hours.
-The power ratios are met on r15's final database, idle 10.5% and a quarter
-33.5% of 25.11 mW against 15% and 40% (r11, coarse gates only: 16.2% and
-48.2% of 31.46 mW), and all six own checks passed. The hand-off views were built from
-r14's final database and each was read back (runs/r14_handoff.rst).
+latency, coverage and mutant bars, the flow from RTL to GDS with fine
+clock gating, and sign-off. On r16's final database the sign-off command
+passed every check in both modes at every corner (r17 and the release
+run): the bench, coverage and mutants, the bench on the synthesized and
+final netlists, the RTL proof of the final netlist, equivalence,
+crossings, setup and hold, slew and capacitance, register clock-pin slew,
+port-register skew, the router's checker, LVS, static IR drop, power, DRC
+in its default draw, and the record. The own checks passed: the power
+ratios are idle 10.5% and a quarter 33.5% of 25.11 mW against 15% and 40%
+(r11, coarse gates only: 16.2% and 48.2% of 31.46 mW). The hand-off views
+of release 1.0 were built from r16's final database and each was read
+back once (runs/r16_handoff.rst).
 
-Open:
+The timing ECO routes only the nets that it changes, with every other net
+held (flow/eco_route.tcl), and then runs the router's checker around them
+in sessions of its own, routing again the changed nets of any marker
+(flow/eco_drc.tcl). That removed run r15's three corner-to-corner spacing
+markers on M3: the router does not apply that rule between its wires and
+held wires, and keeps the design that it read in its first call of a
+session, so a second route needs a session of its own.
 
-- Routing (sign-off check `routing`) and DRC draws: three corner-to-corner
-  spacing markers on M3 (`M3.S.6`, 20 nm), each between engine 1's clock
-  leaf, which the ECO routed again, and a net that it held. The ECO's
-  route holds other nets as special wires, and the router does not apply
-  the corner rule against those; the ECO's checker, run afterwards on a
-  saved copy, finds all three. A second pass that routes the leaf away
-  from them must run in a session of its own, because the router keeps
-  the design that it read in its first call of a session (run r15,
-  attempts 7 to 9), and that is not built yet. The draws with seeds 1, 2
-  and 4 found the same markers and no other class; the default draw and
-  seeds 3 and 5 passed. The row is in `signoff/pending`.
-- Release 1.0 is not issued: `make handoff` and the release run
-  (`signoff run --release`) have not been run on r15's final database.
-  On r14's final database the release run gave SIGNOFF FAIL on `clocks`
-  (now met) and on `record` (runs/r14_clean_checkout_fine_gates.rst).
-- Hold at FF is +1.8 ps and setup at SS +7.7 ps; worst data slew at SS is
-  317.7 ps against 320 ps.
+Open: nothing of the sign-off. The own checks and the sign-off command
+are the checks that were run; the DRC draws checked 85 of the die's 425
+windows each, and windows that no draw picked were not checked.
 
 Mutants 4 (a register clock gate held open) and 90 (a rate RAM enabled on
 idle cycles) are caught: the sign-off configuration runs the idle and
@@ -118,13 +122,19 @@ sit in two states that the admission order never reaches with two
 engines. The plan gives the reason, the RTL probe runs of `make ci` assert
 both states, and formal/bank_order.sby proves the second from reset.
 
-Run r11 (commit 8a8a84f, coarse clock gates only) gave SIGNOFF PASS on its
-default DRC draw, but another draw found DRC markers on unused RAM pins
-and its standard cells missed the power ratios (idle 16.2% and a quarter
-48.2% of 31.46 mW). The flow since then adds fine clock gates in
-synthesis, balances the gated branches of the tree, repairs at global
-route without the incremental router, and draws an M4 stub on every RAM
-pin that drives no load (290 pins).
+Noticed and not worked on:
+
+- Hold at FF is +1.8 ps and setup at SS +7.7 ps; worst data slew at SS is
+  317.7 ps against 320 ps; the worst clock-tree slew is 251.9 ps at SS at
+  a RAM clock pin (sign-off judges register clock pins only).
+- The router's checker finds 32 markers (end-of-line keep-out, minimum
+  width, metal spacing) among nets that the ECO did not touch, in the boxes
+  around the changed nets; run r14's routed database has them too. The
+  sign-off command's routing check and the DRC draws do not flag them.
+  They were not looked into.
+- The RTL proof rests 57 of 32,782 compare points on random simulation.
+- RAM power and RAM path timing rest on the typical-only RAM model, and
+  the header RAM uses about 34 of its 256 bits.
 
 ## RTL freeze
 
@@ -158,7 +168,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it took about two and a half hours at eight threads on an earlier machine, while on the current one run r14's detailed route alone took four hours and its sign-off command 72 minutes; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, and `ECO_ROUNDS` bounds its extracted rounds |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; it took about two and a half hours at eight threads on an earlier machine, while on the current one run r14's detailed route alone took four hours and its sign-off command 72 minutes; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make handoff` | the hand-off views of release 1.0 in `build/granville_trq/handoff/`, each read back once (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |

@@ -112,7 +112,12 @@ session, so a second route needs a session of its own.
 
 Open: nothing of the sign-off. The own checks and the sign-off command
 are the checks that were run; the DRC draws checked 85 of the die's 425
-windows each, and windows that no draw picked were not checked.
+windows each, and windows that no draw picked were not checked. The `make
+signoff` that passed (r17) did not start with an empty `build/`: it reused
+the stages from synthesis to detailed route that run r14 built from a
+clean checkout, whose inputs have not changed since. A whole rebuild from
+an empty `build/` was not run after r14 (its detailed route alone took
+3.95 hours on this machine).
 
 Mutants 4 (a register clock gate held open) and 90 (a rate RAM enabled on
 idle cycles) are caught: the sign-off configuration runs the idle and

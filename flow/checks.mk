@@ -46,3 +46,16 @@ insertion-delay:
 	for corner in ss ff; do \
 	  $(CHECK_ENV) INSERTION_CORNER=$$corner $(CHECK_OPENROAD) scripts/report_insertion_delay.tcl || exit 1; \
 	done
+
+# Port registers' mid arrival against the reference pin that the port
+# budgets count from, a session per corner. A report, out of own-checks.
+.PHONY: port-registers
+port-registers:
+	@mkdir -p build/checks/port_registers
+	for corner in ss ff; do \
+	  $(CHECK_ENV) PORT_CORNER=$$corner $(CHECK_OPENROAD) \
+	    scripts/report_port_registers.tcl > build/checks/port_registers/$$corner.log 2>&1 || exit 1; \
+	  grep -E '^port: ([a-z_]+ reference|[a-z]+ (clk|apb_clk) |group clock|farthest|scan_en)' \
+	    build/checks/port_registers/$$corner.log; \
+	  grep -q '^port: done' build/checks/port_registers/$$corner.log || exit 1; \
+	done

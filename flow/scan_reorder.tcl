@@ -42,15 +42,26 @@ proc cross_links {insts} {
   return $count
 }
 
-# The pin on the tail net that leads to scan_out: the port itself, or the
-# input of the buffer chain in front of it
+# The pin that leads to scan_out from the last flip-flop of a chain: the
+# load, on the flip-flop's output net, of the buffers in front of the port,
+# or the port itself. The walk goes back from the port through buffers. A
+# net on that way that also drives other logic ends the part that belongs to
+# the chain alone, and the pin toward the port on it is the one to move: in
+# run r20 a repair buffer on path_cost[92]'s output fed two XNOR gates of
+# engine 1's trellis and the buffer in front of scan_out[12], and moving
+# that buffer's input to the new last flip-flop rewired the trellis.
 proc scan_out_load {block index tail_net} {
   set port [$block findBTerm "scan_out\[$index\]"]
+  set load $port
   set net [$port getNet]
-  if {$net eq $tail_net} {
-    return $port
-  }
-  for {set depth 0} {$depth < 8} {incr depth} {
+  set chosen ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$chosen eq "" && [scan_net_loads $net] > 1} {
+      set chosen $load
+    }
+    if {$net eq $tail_net} {
+      return [expr {$chosen eq "" ? $load : $chosen}]
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -60,13 +71,47 @@ proc scan_out_load {block index tail_net} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
-    set input [$driver findITerm A]
-    if {[$input getNet] eq $tail_net} {
-      return $input
-    }
-    set net [$input getNet]
+    set load [$driver findITerm A]
+    set net [$load getNet]
   }
   stop "scan_out\[$index\] is not reached from the last flip-flop of its chain"
+}
+
+proc scan_net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# After the restitch: from each scan_out port back to the last flip-flop of
+# its chain, every net but the flip-flop's own output must drive nothing
+# else, so that the moved pin carried the chain alone. Stops the flow
+# otherwise.
+proc check_scan_out_paths {block new_chains} {
+  dict for {index chain} $new_chains {
+    set tail_net [[[lindex $chain end] findITerm QN] getNet]
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    for {set depth 0} {$net ne $tail_net} {incr depth} {
+      if {$depth >= 16 || [scan_net_loads $net] != 1} {
+        stop "scan_out\[$index\]: net [$net getName] on the way back to the chain's last flip-flop drives other logic"
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        stop "scan_out\[$index\] is not reached from the last flip-flop of its chain after the restitch"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "cts: [dict size $new_chains] scan_out paths carry their chains alone"
 }
 
 proc restitch {head order tail_load old_si_nets_var} {
@@ -154,6 +199,7 @@ proc reorder_scan_chains {block stitched reordered} {
   }
   close $chain_list
   puts "cts: scan links between two leaf nets, $before before reordering, $after after"
+  check_scan_out_paths $block $new_chains
   # Remove buffers that fed only a scan input before the reordering
   set removed 0
   foreach net [lsort -unique $old_si_nets] {

@@ -50,9 +50,11 @@ export ECO_ROUNDS ?= 3
 # changed nets of any marker again around it. The router does not apply the
 # corner-to-corner rule between its wires and the held nets (run r15), and
 # in one session it keeps its design from the first route, so every pass
-# is a session of its own. Markers left after the last pass are printed as
-# open and left to the DRC draws.
-export ECO_DRC_PASSES ?= 3
+# is a session of its own. From the third pass, the held nets that a marker
+# names join the changed nets (run r20: a short to a held net stayed through
+# two passes of the changed net alone). Markers left after the last pass are
+# printed as open and left to the DRC draws.
+export ECO_DRC_PASSES ?= 5
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl scripts/report_clock_skew.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS HOLD_CELLS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS HOLD_CELLS))

@@ -60,15 +60,38 @@ if {[dict size $marked] == 0} {
   exit
 }
 set to_route [dict create]
+set neighbours [dict create]
 dict for {name net} $marked {
   if {[dict exists $changed $name]} {
     dict set to_route $name $net
+  } else {
+    dict set neighbours $name $net
   }
 }
 if {$pass > $::env(ECO_DRC_PASSES) || [dict size $to_route] == 0} {
   puts "eco: open: [llength $::eco_marker_boxes] markers on the changed nets' shapes remain after [expr {$pass - 1}] passes ($report); the DRC draws judge them"
   write_status open
   exit
+}
+
+# A changed net that is marked again after a pass of its own is routed
+# together with the held nets that its markers name. Held as special wires,
+# they cannot make room: in run r20 the ECO's clock net eco_clock_net6297
+# was left shorted on M2 to the held net _032383_ beside a sink's pin after
+# the second pass and again after the third, which routed it alone around
+# the marker. The neighbours join the changed nets from then on, so the
+# following checks count their shapes too. (A wider choice, every net with
+# a pin on a cell within 1 um of a marker, grew from 38 to 115 nets in
+# three passes on run r20's database, each pass leaving a corner-spacing
+# marker between a rerouted net and a held one.)
+if {$pass >= 3 && [dict size $neighbours] > 0} {
+  set file [open $out_dir/8_eco_changed.txt a]
+  dict for {name net} $neighbours {
+    dict set to_route $name $net
+    puts $file $name
+  }
+  close $file
+  puts "eco: pass $pass, [dict size $neighbours] held nets named with the changed nets join them: [dict keys $neighbours]"
 }
 
 set boxes $::eco_marker_boxes
@@ -93,7 +116,7 @@ foreach box $boxes {
     [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
     [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
 }
-puts "eco: pass $pass, [dict size $to_route] changed nets routed again around [llength $obstructions] obstructions: [dict keys $to_route]"
+puts "eco: pass $pass, [dict size $to_route] nets routed again around [llength $obstructions] obstructions: [dict keys $to_route]"
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
 # The nets keep the guides of the ECO's global route. The access points of

@@ -179,7 +179,8 @@ before its first trial. Each row names the record that covers it.
      - Release 1.0's tree stage is replayed in a build folder of its own
        from commit 1f18506, and each route time is taken from a run that
        ran alone.
-     - run r18 (runs/r18_tree_baseline.rst), with its build's commit
+     - run r18 (runs/r18_tree_baseline.rst), with its build's commit;
+       hold cells of release 1.1 in run r20
    * - A2
      - Shifting the bump pattern with the smaller die breaks the chip's
        50 um grid, and three VDD sites fall off a die 233 um wide.
@@ -215,7 +216,8 @@ before its first trial. Each row names the record that covers it.
      - The chosen outline is routed once in a scratch build, alone, and
        judged by the router's markers and time per iteration against
        release 1.0's before the clean run.
-     - run r19 (runs/r19_scratch_route.rst)
+     - run r19 (runs/r19_scratch_route.rst); run r20's whole detailed
+       route, alone (runs/r20_clean_run_scan_reorder_fault.rst)
 
 Two lesser points were also taken up. The 16,966 of the shift read-back
 are endpoints, not registers, and they came from the shift constraints

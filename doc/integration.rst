@@ -19,7 +19,10 @@ run r16 (commit 7c8cd78 of the flow), which the sign-off command passed in
 ``make signoff`` (run r17, commit 2e28a16) and in the release run
 (``signoff run --release``), with the DRC draws of seeds 1 to 5 clean
 (runs/r16_eco_checker_passes.rst). Each such figure names run r16 and will
-change with release 1.1's clean run. ``make handoff`` builds the views of
+change with release 1.1's signed-off run. Release 1.1's first clean run,
+r20, failed sign-off on two faults of the flow that are fixed since
+(runs/r20_clean_run_scan_reorder_fault.rst), so its figures are not given
+here. ``make handoff`` builds the views of
 this note from the final database; each of release 1.0's was read back once
 (runs/r16_handoff.rst). Release 1.0's views are built at commit 2e28a16.
 

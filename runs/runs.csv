@@ -60,3 +60,7 @@ r19,3f5c911,tree,-186.7,-75.0,-43.3,,,,,make signoff in a clean clone with an em
 r19,3f5c911,global route,-37.9,-0.3,-3.1,0,,,,no overflow (M2 54.3%); 193 hold cells; 2592 in all against 6334 in release 1.0
 t4,98bc977,global route,-5.7,0.0,6.0,0,,,,r19's tree database with a second repair after the second route and a third route: 38 more hold cells
 r19,3f5c911,detailed route,,,,,2594,,,alone at 8 threads: 24497 markers after iteration 0 (48 min) 3648 after 1 (71 min) 2594 after 2 (54 min) against r14's 25555 3872 2903; stopped in iteration 3 by the end of the session
+r20,bacca51,tree,0.0,0.0,9.0,,,,,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone on a faster machine; 2399 hold cells as r19; the scan reorder rewired engine 1's trellis here (found at sign-off)
+r20,bacca51,global route,-2.5,-0.0069,5.7,0,,,,three routes with repair (98bc977): -127.2 -7.1 -2.5 ps; 193 and 23 hold cells; M2 54.2%
+r20,bacca51,detailed route,-16.2,-0.0172,0.9,,0,,,0 markers after 9 iterations in 1.86 h alone at 8 threads (24413 3719 2600 60 5 after the first five); 34.1 GB peak; timing after fill and extraction
+r20,bacca51,final,6.9,0.0,5.2,,1,12511,90497,SIGNOFF FAIL (20 passed): equiv rtl gatesim power ir for the scan reorder fault (fixed in 752c1d1); routing and lvs for one M2 short left by the ECO's checker passes; 2615 hold cells against 6334; own checks 5 of 6 (power: bench fails)

@@ -25,7 +25,7 @@ the cells they connect to.
 | Release | Outline | State | Build it with |
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
-| 1.1 | 233.064 x 156.060 um, 36,372 um2 (7.8% less) | in progress on main: flow and constraints changed, routed once in a scratch build (run r19), clean run not made | `make signoff NUM_THREADS=8` on main |
+| 1.1 | 233.064 x 156.060 um, 36,372 um2 (7.8% less) | not signed off: its clean run (r20, bacca51) built every stage and failed sign-off on two faults of the flow, both fixed on main since; the next clean run has not finished | `make signoff NUM_THREADS=8` on main |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -38,6 +38,12 @@ bit: the RTL has not changed.
 
 ## Release 1.1: what is done and what is open
 
+![Placed cells by unit, run r20 (not signed off)](doc/figures/placed_units_r20.png)
+
+The picture is the final database of run r20, release 1.1's first clean
+run, which is not signed off (flow/unit_image.py, scaled down with
+ImageMagick).
+
 Done on main, each in a commit of its own with its run record:
 
 - The outline, pins and bumps above. The hand-off's LEF read-back compares
@@ -49,13 +55,14 @@ Done on main, each in a commit of its own with its run record:
   clock buffer of its own at the latency of the registers that it
   exchanges data with, the branch balancing delays a register leaf in
   front of its buffer, and the hold repair takes the kit's delay cells
-  (HB4xp67) first. The tree stage of run r19 took 2,399 hold cells
-  (2,308 HB4xp67 and 91 BUFx2) against release 1.0's 6,099 BUFx2, and
-  global route 193 more (235 in release 1.0).
+  (HB4xp67) first. Run r20's final netlist has 2,615 hold cells (2,521
+  HB4xp67 and 94 BUFx2: 2,399 at the tree, 216 at global route) against
+  release 1.0's 6,334 BUFx2.
 - One measure of skew: the mid arrival (mean of early and late) at
   register clock pins, at SS and FF, with the ECO's clock buffers apart,
   in the own clock-tree check and the tree stage's report
-  (scripts/report_clock_skew.tcl).
+  (scripts/report_clock_skew.tcl). `make port-registers` gives each port
+  group's registers against the pin that the port budgets count from.
 - A data slew target of 250 ps for every repair, 70 ps under the
   Liberty's limit, and an ECO that must leave 5 ps of hold at FF in its
   own session (flow/backend.mk gives the reasons).
@@ -70,19 +77,31 @@ Done on main, each in a commit of its own with its run record:
   markers sit on the checker's own tile edges and move with them, so none
   is a property of the layout (runs/r16_router_check_whole.rst).
 
-Open: release 1.1 is not signed off. Run r19, `make signoff` from a clean
-clone at 3f5c911 with an empty build folder, routed the outline alone as a
-scratch build. Its first three detailed-route iterations left 4% to 11%
-fewer markers than release 1.0's in about the same time, and the session
-ended in its fourth, which stopped the run (runs/r19_scratch_route.rst).
-Its global route ended at setup -37.9 ps, which trial t4 took to -5.7 ps
-with one more repair after the second route (98bc977). The clean run of
-release 1.1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout,
-about six hours on this machine), `make handoff`, the DRC draws with seeds
-1 to 5 and the release run have not been made, so the table below gives
-release 1.1's figures only where runs r19 and t4 measured them. The
-figures of main's README come from commit 98bc977 and the runs named in
-the table.
+Open: release 1.1 is not signed off. Run r20, `make signoff
+SIGNOFF_ARGS=--record NUM_THREADS=8` in a clean clone of bacca51 with an
+empty build folder, built every stage and ran its sign-off in about four
+hours (detailed route 1.9 hours, 0 markers) and ended with SIGNOFF FAIL: 20 checks passed and
+seven failed, for two faults of the flow (runs/r20_clean_run_scan_reorder_fault.rst):
+
+- The scan reorder of the tree stage moved the input of a repair buffer
+  that fed both a chain's scan_out and two gates of engine 1's trellis, so
+  224 registers of the trellis differed from the synthesized netlist
+  (equivalence, RTL proof, gate-level bench, and so power and IR, whose
+  workload bench failed). Fixed in 752c1d1, with a check that stops the
+  flow on such a netlist; the fixed tree stage passes the sign-off
+  command's equivalence check.
+- The ECO's checker passes left one short on M2 between the ECO's new
+  clock net and a net that it held fixed (routing and LVS). From the third
+  pass the passes now reroute the held nets that a marker names with the
+  changed net (e65161b); on a copy of r20's ECO database the next check
+  found no marker on a changed net.
+
+The run after the fixes (r21, a clean clone of e65161b) was started and
+had not finished when this README was written, so `make handoff`, the DRC
+draws with seeds 1 to 5 and the release run have not been made on release
+1.1. The figures of main's README come from the runs and commits named in
+the table; those of r20 are of a database that is not signed off and are
+given for comparison only.
 
 ## Targets and results
 
@@ -99,29 +118,29 @@ r14 had built from a clean checkout, whose inputs had not changed.
 
 | Target | Limit | Release 1.0 (run, commit) | Release 1.1 (run, commit) |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17, 2e28a16) | not run |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17, 2e28a16) | SIGNOFF FAIL, 20 passed, 7 failed on two faults of the flow, fixed since (r20, bacca51) |
 | Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release run, 2e28a16) | not run |
 | Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (r16) | same RTL |
 | Latency, header to output beat 1 | at most 56 cycles | 55 (r16) | same RTL |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (r16) | same RTL and bench |
 | Coverage | 90% of lines and branches | 100% and 99.8% (r16) | same RTL and bench |
-| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS (r16, 7c8cd78) | not reached: r19 stopped in detailed route; -37.9 ps at SS after global route (r19, 3f5c911), -5.7 ps with the repair after the second route (trial t4, 98bc977) |
-| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF (r16, 7c8cd78) | not reached; -3.1 ps at FF after global route (r19), +6.0 ps (t4) |
-| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,592: 2,399 at the tree, 193 at global route (r19, 3f5c911); 38 more with the repair after the second route (t4) |
-| Router's markers after detailed route | 0 | 0 (r16) | 24,497, 3,648 and 2,594 after the first three iterations, against 25,555, 3,872 and 2,903; stopped in the fourth (r19, 3f5c911) |
-| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work (9 iterations, 25,555 markers after the first) | 48, 71 and 54 min for the first three iterations, against 54, 66 and 55 min (r19) |
-| Slew at SS | 320 ps (Liberty) | worst 317.7 ps (r16) | not run |
-| Port-register skew | 62.5 ps | 44.2 ps, SS (r16) | not run |
-| Register clock-pin slew at TT | 60 ps | 54.6 ps (r16) | not run |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS (r16) | not run |
-| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (r16; estimate) | not run |
-| Cells | 100,000 | 81,697 synthesized, 93,769 final (r16) | 81,697 synthesized (r19) |
-| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (r16) | 55.97% at the floorplan (r19) |
+| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS (r16, 7c8cd78) | +6.9 ps, SS (r20, bacca51, not signed off); -16.2 ps before the ECO |
+| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF (r16, 7c8cd78) | +5.2 ps, FF (r20, bacca51, not signed off); +0.9 ps before the ECO |
+| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,615 (2,521 HB4xp67, 94 BUFx2): 2,399 at the tree, 216 at global route (r20, bacca51, not signed off) |
+| Router's markers after detailed route | 0 | 0 (r16) | 0 after 9 iterations; 24,413, 3,719 and 2,600 after the first three, against 25,555, 3,872 and 2,903 (r20, bacca51); 1 short left by the ECO's checker passes (r20, bacca51, not signed off) |
+| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work (9 iterations, 25,555 markers after the first) | 1.86 h alone on a faster machine (r20); 48, 71 and 54 min for the first three iterations on the older one (r19) |
+| Slew at SS | 320 ps (Liberty) | worst 317.7 ps (r16) | within the Liberty's limit: the electrical check passed; the worst slew was not extracted (r20, not signed off) |
+| Port-register skew | 62.5 ps | 44.2 ps, SS (r16) | 41.3 ps; every port register within 18.5 ps of the budgets' reference pin at SS and 14.2 ps at FF (`make port-registers`) (r20, bacca51, not signed off) |
+| Register clock-pin slew at TT | 60 ps | 54.6 ps (r16) | 49.4 ps (r20, bacca51, not signed off) |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS (r16) | not measured: the check's workload bench failed on r20's netlist |
+| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (r16; estimate) | not measured (r20: bench failed) |
+| Cells | 100,000 | 81,697 synthesized, 93,769 final (r16) | 81,697 synthesized, 90,497 final (r20, bacca51, not signed off) |
+| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (r16) | 55.97% at the floorplan, 61.77% final (r20, bacca51, not signed off) |
 | Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.4 um2 |
-| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (r16, run r18's measure) | before repair: 378.1 to 428.9 ps at SS, 209.8 to 248.5 ps at FF (r19) |
+| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (r16, run r18's measure) | final: 351.7 to 418.4 ps at SS, 198.7 to 244.4 ps at FF in the tree, up to 428.6 ps at SS with the ECO's two clock buffers (r20, bacca51, not signed off) |
 | RAM clock past the register mean, before repair, FF | (reported) | up to 47.1 ps (r18) | up to 8.4 ps (r19) |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW (r16) | not run |
-| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (r16, corrected check; RAM figures are the specification's budget scaled by access counts) | not run |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW (r16) | not measured (r20: bench failed) |
+| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (r16, corrected check; RAM figures are the specification's budget scaled by access counts) | not measured (r20: bench failed) |
 | Hand-off views, each read back | 9 views | 9 built and read back (r16) | not run |
 
 The plan's estimate of about 50,000 cells was corrected to about 110,000
@@ -153,6 +172,18 @@ own-checks`).
 - RAM power and RAM path timing rest on the typical-only RAM model, whose
   hold time of 50 ps sets most of the hold cells, and the header RAM uses
   about 34 of its 256 bits.
+- Nothing before sign-off checks the netlist's function after the tree
+  stage: `make ci` stops at placement, and the scan-shift own check only
+  shifts the chains, so run r20's scan-reorder fault was found by the
+  sign-off command's equivalence check after the whole run. The tree stage
+  now stops on the fault's kind, not on every kind of rewiring.
+- The detailed router does not hold its wires to the corner-spacing rule
+  against the wires that the ECO holds as special nets; each checker pass
+  of the ECO can therefore leave such a marker at the edge of what it
+  rerouted (run r20's trial of a wider rerouting rule).
+- Run r20's clock-tree figures show the registers' mid arrival spanning
+  66.7 ps at SS in the final database, with 32.7 ps between the leaves of
+  one branch in u_output's fine branches.
 
 ## RTL freeze
 
@@ -187,10 +218,11 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on this machine the stages up to global route take about an hour at eight threads and the detailed route two to four hours (runs/r19_scratch_route.rst), and the sign-off command took 72 minutes in run r14; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of run r20 the stages up to global route took half an hour at eight threads, the detailed route 1.9 hours, the ECO 50 minutes and the sign-off command with the own checks 40 minutes (runs/r20_clean_run_scan_reorder_fault.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make handoff` | the hand-off views in `build/granville_trq/handoff/` (release 1.1 on main, 1.0 at commit 2e28a16), each read back once; the LEF's pins are compared with release 1.0's (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |
+| `make port-registers` | each port group's registers' mid clock arrival against the pin that the port budgets count from, at SS and FF, a session for each (a report, not a check) |
 | `python3 model/test_model.py` | the reference model's self-test |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `python3 model/schedule.py` | the admission and latency cycle model |

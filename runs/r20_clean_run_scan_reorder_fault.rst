@@ -119,7 +119,12 @@ wrong in one connection, for comparison only: setup +6.9 ps at SS and hold
 41.3 ps (release 1.0: 44.2 ps); register clock-pin slew 49.4 ps at TT;
 90,497 cells and 61.77% of the core at the end (release 1.0: 93,769 and
 57.24%); 667,834 um of wire. The default DRC draw ran the deck on 77 of
-the die's 384 windows and judged no marker.
+the die's 384 windows and judged no marker. The worst setup path at SS runs
+from engine 1's ``booth_one_q8[6]`` to ``weighted_carry_q9[38]``
+(+6.9 ps); the sign-off report's five worst ``clk`` paths (+6.9 to
++14.7 ps) hold no port path, so the ``out_ready`` to ``sent_seq`` path of
+release 1.0's rebuild (+10.0 ps there) kept more than 14.7 ps here, and the
+RTL was not changed for it.
 
 Port registers
 --------------

@@ -65,3 +65,4 @@ r20,bacca51,global route,-2.5,-0.0069,5.7,0,,,,three routes with repair (98bc977
 r20,bacca51,detailed route,-16.2,-0.0172,0.9,,0,,,0 markers after 9 iterations in 1.86 h alone at 8 threads (24413 3719 2600 60 5 after the first five); 34.1 GB peak; timing after fill and extraction
 r20,bacca51,final,6.9,0.0,5.2,,1,12511,90497,SIGNOFF FAIL (20 passed): equiv rtl gatesim power ir for the scan reorder fault (fixed in 752c1d1); routing and lvs for one M2 short left by the ECO's checker passes; 2615 hold cells against 6334; own checks 5 of 6 (power: bench fails)
 r21,e65161b,tree,0.0,0.0,9.0,,,,,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone: 16 scan_out paths carry their chains alone; 2399 hold cells; the tree database passes the sign-off command's equivalence check (6 of 6)
+r21,e65161b,global route,-1.6,-0.0057,7.0,0,,,,three routes with repair: -131.3 -1.6 -1.6 ps; 171 and 41 hold cells (2611 in all so far); no overflow (M2 54.2%); detailed route started at 07:57 and was still running when this row was written

@@ -99,9 +99,9 @@ seven failed, for two faults of the flow (runs/r20_clean_run_scan_reorder_fault.
 The run after the fixes (r21, a clean clone of e65161b) passed the
 sign-off command's equivalence check on its tree database and ended its
 global route at setup -1.6 ps and hold +7.0 ps with no overflow
-(runs/runs.csv); it was in detailed route when this README was written, so `make handoff`, the DRC
-draws with seeds 1 to 5 and the release run have not been made on release
-1.1. The figures of main's README come from the runs and commits named in
+(runs/runs.csv); it was in detailed route when this README was written,
+so `make handoff`, the DRC draws with seeds 1 to 5 and the release run
+have not been made on release 1.1. The figures of main's README come from the runs and commits named in
 the table; those of r20 are of a database that is not signed off and are
 given for comparison only.
 

@@ -55,19 +55,28 @@ export ECO_ROUNDS ?= 3
 # two passes of the changed net alone). Markers left after the last pass are
 # printed as open and left to the DRC draws.
 export ECO_DRC_PASSES ?= 5
+# Passes of the ECO fix (flow/eco_fix.tcl) when the checker passes leave
+# markers open: each routes one net of each marker that is not a short,
+# the one of fewer pins, and both nets of a short. It works in a folder of
+# its own on a copy of the ECO's database, so that it starts from the same
+# database whenever it runs again.
+export ECO_FIX_PASSES ?= 3
+ECO_FIX_DIR := $(OUT_DIR)/eco_fix
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl scripts/report_clock_skew.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS HOLD_CELLS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS HOLD_CELLS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
 $(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
+$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py,$(KIT_SETTINGS)))
 
-.PHONY: cts grt route eco finish signoff
+.PHONY: cts grt route eco eco-fix finish signoff
 cts: $(OUT_DIR)/6_cts.odb
 grt: $(OUT_DIR)/7_grt.odb
 route: $(OUT_DIR)/8_route.odb
 eco: $(OUT_DIR)/8_eco.odb
+eco-fix: $(OUT_DIR)/8_eco_fix.odb
 finish: $(OUT_DIR)/final.gds
 
 $(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_place.odb $(HASH_DIR)/cts
@@ -107,9 +116,32 @@ $(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco
 	  done; \
 	fi
 
+# The ECO fix runs only when the checker passes ended open; otherwise its
+# database is the ECO's.
+$(OUT_DIR)/8_eco_fix.odb: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/eco_fix
+	@rm -rf $(ECO_FIX_DIR) $@
+	@if [ "$$(cat $(OUT_DIR)/8_eco_drc_status.txt 2>/dev/null)" != open ]; then \
+	  echo "ECO fix: no marker left open by the ECO"; \
+	  cp $(OUT_DIR)/8_eco.v $(OUT_DIR)/8_eco_fix.v; \
+	  cp $(OUT_DIR)/8_eco.odb $@; \
+	  exit 0; \
+	fi; \
+	echo "ECO fix of the markers left open by the ECO"; \
+	mkdir -p $(ECO_FIX_DIR)/logs; \
+	cp $(OUT_DIR)/8_eco.odb $(OUT_DIR)/8_eco.v $(OUT_DIR)/8_eco.spef $(OUT_DIR)/8_eco_changed.txt $(ECO_FIX_DIR)/; \
+	for pass in $$(seq 1 $$(($(ECO_FIX_PASSES) + 1))); do \
+	  OUT_DIR=$(ECO_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_fix.tcl > $(LOG_DIR)/8_eco_fix_pass$$pass.log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_fix_pass$$pass.log; exit 1; }; \
+	  grep -E '^eco' $(LOG_DIR)/8_eco_fix_pass$$pass.log; \
+	  [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
+	done; \
+	cp $(ECO_FIX_DIR)/8_eco.v $(OUT_DIR)/8_eco_fix.v; \
+	cp $(ECO_FIX_DIR)/8_eco.odb $@
+
 # Write each timing model in a session of its own, since with both corners
 # loaded the fast model takes the slow clock-to-output delays.
-$(OUT_DIR)/final.gds: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/finish
+$(OUT_DIR)/final.gds: $(OUT_DIR)/8_eco_fix.odb $(HASH_DIR)/finish
 	@echo "final database, netlists, parasitics, views and GDS"
 	/usr/bin/time -f 'finish %e s %M kB' $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/9_finish.log 2>&1
 	for corner in ss ff; do \

@@ -33,7 +33,7 @@ if {[info exists ::env(MODEL_CORNER)]} {
 }
 
 read_kit
-read_db $out_dir/8_eco.odb
+read_db $out_dir/8_eco_fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_flow_parasitics

@@ -53,7 +53,8 @@ export ECO_ROUNDS ?= 3
 # is a session of its own. From the third pass, the held nets that a marker
 # names join the changed nets (run r20: a short to a held net stayed through
 # two passes of the changed net alone). Markers left after the last pass are
-# printed as open and left to the DRC draws.
+# printed as open and go to the ECO fix below (run r21: the passes moved
+# two markers from net to net and left two open).
 export ECO_DRC_PASSES ?= 5
 # Passes of the ECO fix (flow/eco_fix.tcl) when the checker passes leave
 # markers open: each routes one net of each marker that is not a short,

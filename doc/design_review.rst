@@ -180,7 +180,8 @@ before its first trial. Each row names the record that covers it.
        from commit 1f18506, and each route time is taken from a run that
        ran alone.
      - run r18 (runs/r18_tree_baseline.rst), with its build's commit;
-       hold cells of release 1.1 in run r20
+       hold cells of release 1.1 in run r21
+       (runs/r21_clean_run_eco_fix.rst)
    * - A2
      - Shifting the bump pattern with the smaller die breaks the chip's
        50 um grid, and three VDD sites fall off a die 233 um wide.
@@ -188,8 +189,9 @@ before its first trial. Each row names the record that covers it.
      - The block's origin stays on the chip's grid, and the sites on the
        new die are listed: 12 VDD and 15 VSS. The static drop is reported
        against release 1.0's 1.10% and 1.04%.
-     - the sign-off command's ir check with the new ``[power]`` sources;
-       the bump table of the integration notes
+     - the sign-off command's ir check with the new ``[power]`` sources
+       in run r21 (1.31% VDD, 0.86% VSS); the bump table of the
+       integration notes
    * - A3
      - Scaling the pins with the edges moves every pin of an interface that
        the parser abuts.
@@ -198,8 +200,9 @@ before its first trial. Each row names the record that covers it.
        floorplan prints each moved pin, and the hand-off's LEF read-back
        compares every pin with release 1.0's table
        (doc/pins_release_1_0.txt).
-     - the LEF read-back of ``make handoff``; the moved pins in the
-       integration notes
+     - the LEF read-back of ``make handoff`` on run r21 (165 pins in
+       place, 247 moved with their edge, 2 along it); the moved pins in
+       the integration notes
    * - A4
      - The own check's "spread" of 128.1 ps subtracts an early from a late
        arrival, so it contains the 5% derates, and 22.7 ps of its top is the
@@ -216,8 +219,10 @@ before its first trial. Each row names the record that covers it.
      - The chosen outline is routed once in a scratch build, alone, and
        judged by the router's markers and time per iteration against
        release 1.0's before the clean run.
-     - run r19 (runs/r19_scratch_route.rst); run r20's whole detailed
-       route, alone (runs/r20_clean_run_scan_reorder_fault.rst)
+     - run r19 (runs/r19_scratch_route.rst); the whole detailed routes
+       of runs r20 and r21, each alone
+       (runs/r20_clean_run_scan_reorder_fault.rst,
+       runs/r21_clean_run_eco_fix.rst)
 
 Two lesser points were also taken up. The 16,966 of the shift read-back
 are endpoints, not registers, and they came from the shift constraints

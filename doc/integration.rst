@@ -12,19 +12,14 @@ the clock, reset and test ports are on the south edge. What each port carries
 is specified in the interface specification (Granville-TRQ interface).
 
 A figure marked with a run was measured on that run's final database,
-unless it says otherwise. The outline, pins, bumps and constraints in this
-note are those of release 1.1, which is not yet signed off. Its figures
-that need a final database are still release 1.0's, the final database of
-run r16 (commit 7c8cd78 of the flow), which the sign-off command passed in
-``make signoff`` (run r17, commit 2e28a16) and in the release run
-(``signoff run --release``), with the DRC draws of seeds 1 to 5 clean
-(runs/r16_eco_checker_passes.rst). Each such figure names run r16 and will
-change with release 1.1's signed-off run. Release 1.1's first clean run,
-r20, failed sign-off on two faults of the flow that are fixed since
-(runs/r20_clean_run_scan_reorder_fault.rst), so its figures are not given
-here. ``make handoff`` builds the views of
-this note from the final database; each of release 1.0's was read back once
-(runs/r16_handoff.rst). Release 1.0's views are built at commit 2e28a16.
+unless it says otherwise. The outline, pins, bumps, constraints and
+figures in this note are those of release 1.1, the final database of run
+r21 (commit fa7496c), which the sign-off command passed in ``make
+signoff`` (runs/r21_clean_run_eco_fix.rst). A figure of release 1.0 names
+run r16, release 1.0's final database (runs/r16_eco_checker_passes.rst).
+``make handoff`` builds the views of this note from the final database;
+each of run r21's was read back once. Release 1.0's views are built at
+commit 2e28a16 (runs/r16_handoff.rst).
 
 Pin map
 -------
@@ -226,7 +221,7 @@ the RAM clock pins hung on register leaves, and the rate RAMs' clocks
 arrived 41 and 47 ps after their registers at FF.) ``apb_clk`` clocks only
 the APB half of the bridge.
 
-The insertion delay below was measured on run r16 at each corner, in an
+The insertion delay below was measured on run r21 at each corner, in an
 OpenROAD session of its own, with the functional constraints and the extracted
 parasitics of the final database. Each flip-flop's arrival is taken midway
 between its early and late arrival, so the 5% on-chip-variation derate
@@ -238,19 +233,21 @@ the first buffer. Subtract it to get the delay from the pin itself.
 =====================  ===========  ==========  ======  ======  ======  ======
 Corner                 Clock        Flip-flops  Min     Mean    Max     Driver
 =====================  ===========  ==========  ======  ======  ======  ======
-SS, 0.63 V, 100 C      ``clk``      10,180      372.2   398.0   442.9   36.0
-SS, 0.63 V, 100 C      ``apb_clk``  86          128.6   138.0   147.9   17.4
-FF, 0.77 V, 0 C        ``clk``      10,180      211.7   227.6   263.2   15.6
-FF, 0.77 V, 0 C        ``apb_clk``  86          74.5    79.4    84.7    8.9
+SS, 0.63 V, 100 C      ``clk``      10,180      353.4   387.6   431.9   39.1
+SS, 0.63 V, 100 C      ``apb_clk``  86          127.7   138.0   149.2   17.6
+FF, 0.77 V, 0 C        ``clk``      10,180      200.4   222.3   253.4   16.9
+FF, 0.77 V, 0 C        ``apb_clk``  86          73.5    79.1    85.6    9.0
 =====================  ===========  ==========  ======  ======  ======  ======
 
 Times are in ps. ``make insertion-delay`` measures them again from
 build/granville_trq/final.odb and final.spef and prints one line per clock and
-corner, starting with ``insertion:``. The latest arrival at SS rose from
-420.2 ps (run r14) to 442.9 ps; the only cells that the ECO of runs r15 and r16 added to
-the tree are two clock buffers for register clock-pin slew, in front of ten
-input port registers and five registers of engine 1's rate lookup, and the
-other tree changes were threshold swaps to faster cells.
+corner, starting with ``insertion:``. The latest arrivals, 420.7 to
+431.9 ps at SS, are the 21 registers of engine 1's rate lookup behind the
+two clock buffers that the ECO added for register clock-pin slew; without
+them the registers span 353.4 to 412.9 ps at SS and 200.4 to 240.6 ps at
+FF. The ECO's other tree changes were threshold swaps to faster cells.
+(Release 1.0, run r16: 372.2 to 442.9 ps at SS and 211.7 to 263.2 ps at
+FF.)
 
 Resets
 ------
@@ -357,8 +354,12 @@ The budgets assume the following of the chip and the neighbours:
 
 - The chip's clock tree delivers each neighbour's clock edge at the block's
   mean register arrival (the mean insertion delay under Clocks). The block's
-  own port registers lie within 44.2 ps of that mean at SS (run r16; 26.0 ps
-  in run r14, before the ECO's clock buffer in front of ten of them).
+  own port registers of ``clk`` lie within 17.5 ps of that mean at SS in
+  the functional mode, and every scan flip-flop, counted as a register of
+  ``scan_in`` in shift, within 44.3 ps (run r21, the sign-off command's
+  port-register skew; release 1.0, run r16: 44.2 ps). ``make
+  port-registers`` gives each port group against the register from which
+  the budgets count.
 - The parser abuts the west edge. It delivers each input beat to the pins
   within 500 ps of the clock edge, and its capture of ``in_ready`` takes at
   most 500 ps of wire and setup on a load of 3 fF.
@@ -412,16 +413,17 @@ always been (44.9 um), where release 1.0 had its worst VDD drop. Every
 macro has a VSS bump over it.
 
 Static IR drop is judged against 3% per rail for the whole supply path.
-Release 1.1's drop at its 27 sites has not been computed yet. In release
-1.0, with the supply held ideal at its 30 sites, the block itself dropped
-1.10% on VDD
-(7.7 mV) and 1.04% on VSS (7.3 mV) (run r16, from the sign-off command
-that ``make signoff`` runs), with the worst points at the header RAM of the
-input on VDD and at a clock buffer at (103.4, 17.3) um on VSS. That leaves
-1.90% on VDD (13.3 mV at 0.7 V) and 1.96% on VSS for the chip grid, the
-bumps and the package. The drop was computed with the block drawing
-46.8 mW at the workload (run r16), of which 31.8 mW is charged to the six
-RAMs, more than the 18 mW that the power table counts for them.
+With the supply held ideal at its 27 sites, the block itself drops 1.31%
+on VDD (9.2 mV) and 0.86% on VSS (6.0 mV) (run r21, from the sign-off
+command that ``make signoff`` runs), with the worst points at output bank
+0's RAM at (215.4, 105.6) um on VDD, under the column that lost its VDD
+bump, and at a clock buffer at (132.5, 4.9) um on VSS. That leaves 1.69%
+on VDD (11.8 mV at 0.7 V) and 2.14% on VSS for the chip grid, the bumps
+and the package. Release 1.0 dropped 1.10% on VDD and 1.04% on VSS at its
+30 sites (run r16): release 1.1 uses 0.21 points more of the VDD budget and
+0.18 points less of the VSS budget. The drop was computed with the block
+drawing 46.9 mW at the workload (run r21), of which 31.8 mW is charged to
+the six RAMs, more than the 18 mW that the power table counts for them.
 
 Scan and test mode
 ------------------
@@ -431,14 +433,14 @@ except the ten flip-flops of the three reset synchronizers and of the two
 level synchronizers in the APB bridge. No chain crosses between the clocks.
 
 =======  ===========  ================  =================================
-Chain    Clock        Flip-flops (r14)  Pins
+Chain    Clock        Flip-flops (r21)  Pins
 =======  ===========  ================  =================================
 0 to 14  ``clk``      678 or 679 each   ``scan_in[i]``, ``scan_out[i]``
 15       ``apb_clk``  82                ``scan_in[15]``, ``scan_out[15]``
 =======  ===========  ================  =================================
 
-Run r14 has 10,256 scan flip-flops, and chains 3, 7, 11 and 14 have 679,
-as in run r11.
+Run r21 has 10,256 scan flip-flops, and chains 3, 7, 11 and 14 have 679,
+as in runs r11 and r14.
 Every stage inverts, because ``SDFHx1_ASAP7_75t_L`` has only an inverted
 output, so a chain of odd length delivers its pattern inverted. The chains are
 stitched by location after global placement and reordered by clock leaf after
@@ -500,6 +502,11 @@ of run r16 (release 1.0) with the shift constraints of release 1.1, which
 leave no endpoint unconstrained (runs/r16_shift_timing_at_chip.rst). The
 worst setup path at SS is the 1,250 ps bound between the clocks in the APB
 bridge, with the same slack as in the functional mode.
+The table was not measured again on release 1.1. On run r21's views the
+hand-off's read-back of the shift SDC at SS times all 10,272 chain links
+with no endpoint unconstrained, worst link setup +5,614.94 ps and hold
++21.49 ps, and the sign-off command's shift mode reads setup +45.8 ps at
+SS and hold +8.05 ps at FF.
 
 Hand-off views
 --------------
@@ -555,17 +562,18 @@ accesses of each RAM (runs/r16_power_quarter_rate.rst; release 1.0 counted
 0.75 mW a RAM at a quarter of the rate).
 
 ==========  ========================  ==========  =======
-Load        Standard cells (r16)      Six RAMs    Total
+Load        Standard cells (r21)      Six RAMs    Total
 ==========  ========================  ==========  =======
-full load   25.11 mW                  18.0 mW     43.1 mW
-a quarter   8.42 mW                   5.85 mW     14.3 mW
-idle        2.63 mW                   1.8 mW      4.4 mW
+full load   25.25 mW                  18.0 mW     43.2 mW
+a quarter   8.48 mW                   5.85 mW     14.3 mW
+idle        2.65 mW                   1.8 mW      4.5 mW
 ==========  ========================  ==========  =======
 
-The standard cells draw 33.5% of their full-load power at a
+The standard cells draw 33.6% of their full-load power at a
 quarter of the rate and 10.5% idle, within the specification's 40% and
-15%. Of the full-load figure, the clock tree takes 7.49 mW, register
-internal power 6.48 mW, other logic 11.09 mW and leakage 0.06 mW. The
+15% (release 1.0, run r16: 33.5% and 10.5% of 25.11 mW). Of the
+full-load figure, the clock tree takes 7.57 mW, register internal power
+6.48 mW, other logic 11.14 mW and leakage 0.06 mW. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power was not measured at SS or FF.
 

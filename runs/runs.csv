@@ -65,4 +65,9 @@ r20,bacca51,global route,-2.5,-0.0069,5.7,0,,,,three routes with repair (98bc977
 r20,bacca51,detailed route,-16.2,-0.0172,0.9,,0,,,0 markers after 9 iterations in 1.86 h alone at 8 threads (24413 3719 2600 60 5 after the first five); 34.1 GB peak; timing after fill and extraction
 r20,bacca51,final,6.9,0.0,5.2,,1,12511,90497,SIGNOFF FAIL (20 passed): equiv rtl gatesim power ir for the scan reorder fault (fixed in 752c1d1); routing and lvs for one M2 short left by the ECO's checker passes; 2615 hold cells against 6334; own checks 5 of 6 (power: bench fails)
 r21,e65161b,tree,0.0,0.0,9.0,,,,,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone: 16 scan_out paths carry their chains alone; 2399 hold cells; the tree database passes the sign-off command's equivalence check (6 of 6)
-r21,e65161b,global route,-1.6,-0.0057,7.0,0,,,,three routes with repair: -131.3 -1.6 -1.6 ps; 171 and 41 hold cells (2611 in all so far); no overflow (M2 54.2%); detailed route started at 07:57 and was still running when this row was written
+r21,e65161b,global route,-1.6,-0.0057,7.0,0,,,,three routes with repair: -131.3 -1.6 -1.6 ps; 171 and 41 hold cells (2611 in all so far); no overflow (M2 54.2%)
+r21,e65161b,detailed route,8.4,0.0,-1.1,,0,,,0 markers after 7 iterations in 1.85 h alone at 8 threads (24395 3654 2863 41 5 5 0); 32.4 GB peak; timing after fill and extraction
+r21,e65161b,timing ECO,8.1,0.0,8.0,,2,,,15 swaps and 62 cells (two clock buffers and hold buffers); five checker passes moved the markers from net to net (35 then 5 4 2 2 on changed nets) and ended open with 2 M3 corner-spacing markers on the 11-pin net _070848_; the checker's sessions peaked at 45.5 GB
+r21,fa7496c,ECO fix,8.1,0.0,8.0,,0,,,new stage (flow/eco_fix.tcl): routed the 4-pin and 2-pin nets of the two markers around them with _070848_ held; the next check around them found no marker on their shapes; one routing pass
+r21,fa7496c,sign-off,8.1,0.0,8.05,,0,12516.5,90569,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 (stages up to the ECO at e65161b; ECO fix on): SIGNOFF PASS 27 checks; own checks 6 of 6; 2668 hold cells against 6334; IR 1.31% VDD 0.86% VSS; 46.87 mW
+r21,fa7496c,release,8.1,0.0,8.05,,0,12516.5,90569,signoff run --release after make signoff and make handoff (9 views read back): SIGNOFF PASS 28 checks incl. record; own-bench mutants 27 of 30 and 19 of 20; DRC seeds 1 to 5 clean

@@ -7,25 +7,26 @@ Viterbi search picks the levels with the lowest rate-distortion cost for the
 group. It is hardened in ASAP7 as one flat block, `granville_trq`, with two
 trellis engines and six `fakeram7_64x256` macros, for an 800 MHz core clock.
 
-![Routed block, run r16](doc/figures/routed_r16.png)
+![Routed block, run r21 (release 1.1)](doc/figures/routed_r21.png)
 
-The picture is the final database of run r16, release 1.0
+The picture is the final database of run r21, release 1.1
 (flow/layout_image.py, scaled down with ImageMagick): the input RAMs on the
 west edge, the output banks on the east edge and the two rate RAMs in the
 centre column, under the M8 and M9 supply mesh, with fill cells over the
 rows. The picture below is the same database with each placed cell
 coloured by its unit and fill, taps and tie cells left out
 (flow/unit_image.py). Logic cells that synthesis renamed take the unit of
-the cells they connect to.
+the cells they connect to. Release 1.0's pictures, of run r16, are
+doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 
-![Placed cells by unit, run r16](doc/figures/placed_units_r16.png)
+![Placed cells by unit, run r21 (release 1.1)](doc/figures/placed_units_r21.png)
 
 ## Releases
 
 | Release | Outline | State | Build it with |
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
-| 1.1 | 233.064 x 156.060 um, 36,372 um2 (7.8% less) | not signed off: its clean run (r20, bacca51) built every stage and failed sign-off on two faults of the flow, both fixed on main since; the next clean run has not finished | `make signoff NUM_THREADS=8` on main |
+| 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run) | `make signoff NUM_THREADS=8` on main |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -36,18 +37,32 @@ grid, where 12 VDD and 15 VSS sites fall on the smaller die
 (doc/integration.rst). The synthesized netlist is release 1.0's, bit for
 bit: the RTL has not changed.
 
-## Release 1.1: what is done and what is open
+## Release 1.1: what is closed and what is open
 
-![Placed cells by unit, run r20 (not signed off)](doc/figures/placed_units_r20.png)
-
-The picture is the final database of run r20, release 1.1's first clean
-run, which is not signed off (flow/unit_image.py, scaled down with
-ImageMagick).
+Release 1.1's figures are those of run r21's final database
+(runs/r21_clean_run_eco_fix.rst). Run r21 is `make signoff
+SIGNOFF_ARGS=--record NUM_THREADS=8` in a clean clone with an empty build
+folder, on a machine of 15 cores and 47 GB, alone up to the sign-off
+command's verdict (its own checks ran beside the hand-off, the DRC draws
+and the release run): the stages up to the ECO
+ran at commit e65161b, and the ECO's checker passes ended with two
+corner-spacing markers open, so a new stage, the ECO fix (fa7496c,
+flow/eco_fix.tcl), was added, the clone was brought to that commit and
+the make went on from the ECO's database (no input of an earlier stage
+changed). Release 1.1 is signed off: in that make the sign-off command gave
+SIGNOFF PASS (27 checks) and all six own checks passed; then `make
+handoff` built the nine views and read each back, the DRC draws with seeds
+1 to 5 on the final GDS were clean, and the release run (`signoff run
+signoff/granville_trq.toml --release`) gave SIGNOFF PASS with 28 checks,
+the record check against the committed runs/signoff.csv included. The
+table under Targets and results gives every figure beside release 1.0's.
 
 Done on main, each in a commit of its own with its run record:
 
 - The outline, pins and bumps above. The hand-off's LEF read-back compares
-  every pin with release 1.0's (doc/pins_release_1_0.txt).
+  every pin with release 1.0's (doc/pins_release_1_0.txt): 165 in place,
+  247 moved with the north or east edge only, and the two pins of scan
+  chain 14 moved along the south edge (r21).
 - The clock tree and hold repair, from release 1.0's tree measured before
   its repair in a build of its own (run r18). RAM writes made 1,238 of the
   2,428 endpoints under the 10 ps hold margin at FF, because the rate RAMs'
@@ -55,95 +70,104 @@ Done on main, each in a commit of its own with its run record:
   clock buffer of its own at the latency of the registers that it
   exchanges data with, the branch balancing delays a register leaf in
   front of its buffer, and the hold repair takes the kit's delay cells
-  (HB4xp67) first. Run r20's final netlist has 2,615 hold cells (2,521
-  HB4xp67 and 94 BUFx2: 2,399 at the tree, 216 at global route) against
-  release 1.0's 6,334 BUFx2.
+  (HB4xp67) first. Run r21's final netlist has 2,668 hold cells (2,517
+  HB4xp67 and 151 BUFx2: 2,399 at the tree, 212 at global route, 57 at
+  the ECO) against release 1.0's 6,334 BUFx2, 58% fewer.
 - One measure of skew: the mid arrival (mean of early and late) at
   register clock pins, at SS and FF, with the ECO's clock buffers apart,
   in the own clock-tree check and the tree stage's report
   (scripts/report_clock_skew.tcl). `make port-registers` gives each port
   group's registers against the pin that the port budgets count from.
 - A data slew target of 250 ps for every repair, 70 ps under the
-  Liberty's limit, and an ECO that must leave 5 ps of hold at FF in its
-  own session (flow/backend.mk gives the reasons).
+  Liberty's limit (worst 244.5 ps at SS in r21, against release 1.0's
+  317.7 ps), and an ECO that must leave 5 ps of hold at FF in its own
+  session (flow/backend.mk gives the reasons; r21's ECO left +7.9 ps and
+  the sign-off command read +8.05 ps).
 - Shift mode: the block's shift constraints held `scan_en` at 1, which
   makes OpenSTA pass no rising edge through the clock gates, so 16,966
   endpoints and 9,836 of the 10,272 chain links were untimed in shift in
   release 1.0's sign-off. They now hold `scan_mode` alone
-  (runs/r16_shift_timing_at_chip.rst).
+  (runs/r16_shift_timing_at_chip.rst); on r21 the hand-off's read-back of
+  the shift SDC times all 10,272 links with no endpoint unconstrained.
 - The power check counts each RAM from its accesses: 5.85 mW for the six
   at a quarter of the rate, not 4.50 mW (runs/r16_power_quarter_rate.rst).
 - The router's checker on the whole of release 1.0's final database: its
   markers sit on the checker's own tile edges and move with them, so none
   is a property of the layout (runs/r16_router_check_whole.rst).
+- Two faults of the flow found by the first clean run, r20
+  (runs/r20_clean_run_scan_reorder_fault.rst): the scan reorder rewired
+  engine 1's trellis through a repair buffer that also fed a chain's
+  scan_out (752c1d1, with a check that stops the tree stage on such a
+  netlist), and the ECO's checker passes left an M2 short to a net that
+  they held (e65161b).
+- The ECO fix stage (fa7496c): when the ECO's checker passes end with
+  markers open, it routes, for each marker that is not a short, only the
+  net of fewer pins of the two, and both nets of a short. In r21 one pass
+  closed the two markers that five checker passes had moved from net to
+  net.
 
-Open: release 1.1 is not signed off. Run r20, `make signoff
-SIGNOFF_ARGS=--record NUM_THREADS=8` in a clean clone of bacca51 with an
-empty build folder, built every stage and ran its sign-off in about four
-hours (detailed route 1.9 hours, 0 markers) and ended with SIGNOFF FAIL: 20 checks passed and
-seven failed, for two faults of the flow (runs/r20_clean_run_scan_reorder_fault.rst):
+Open, or done otherwise than the plan said:
 
-- The scan reorder of the tree stage moved the input of a repair buffer
-  that fed both a chain's scan_out and two gates of engine 1's trellis, so
-  224 registers of the trellis differed from the synthesized netlist
-  (equivalence, RTL proof, gate-level bench, and so power and IR, whose
-  workload bench failed). Fixed in 752c1d1, with a check that stops the
-  flow on such a netlist; the fixed tree stage passes the sign-off
-  command's equivalence check.
-- The ECO's checker passes left one short on M2 between the ECO's new
-  clock net and a net that it held fixed (routing and LVS). From the third
-  pass the passes now reroute the held nets that a marker names with the
-  changed net (e65161b); on a copy of r20's ECO database the next check
-  found no marker on a changed net.
-
-The run after the fixes (r21, a clean clone of e65161b) passed the
-sign-off command's equivalence check on its tree database and ended its
-global route at setup -1.6 ps and hold +7.0 ps with no overflow
-(runs/runs.csv); it was in detailed route when this README was written,
-so `make handoff`, the DRC draws with seeds 1 to 5 and the release run
-have not been made on release 1.1. The figures of main's README come from the runs and commits named in
-the table; those of r20 are of a database that is not signed off and are
-given for comparison only.
+- Run r21's make ran at two commits: the stages up to the ECO at e65161b,
+  the ECO fix and the stages after it at fa7496c, whose changes touch no
+  input of the earlier stages (each stage is redone when its inputs'
+  content changes). One uninterrupted `make signoff` at main's commit
+  from synthesis on has not been run; it would run the ECO fix too only if
+  its ECO left markers open.
+- With `--release` the mutant bars count the design's own bench alone: 27
+  of 30 and 19 of 20 in control logic (bars 85% and 70%), as in release
+  1.0. The survivors are in the APB bridge's `access_active`, the input's
+  `input_empty`, the output's `bank_write_row` and engine 1's
+  `ram_enable` (runs/r21_clean_run_eco_fix.rst). The bench is part of the
+  lock, and no test was added for them.
+- The port registers were not moved to a leaf of their own; every one is
+  within 18.7 ps of its clock's reference at SS and 13.8 ps at FF
+  (`make port-registers`), and release 1.0's case of 60.4 ps at FF does
+  not occur.
+- The shift-timing table of the integration notes was measured on release
+  1.0's database; on release 1.1's the hand-off's read-back times every
+  chain link with no endpoint unconstrained.
 
 ## Targets and results
 
-Release 1.0 of `granville_trq` is signed off. Its figures are those of
-run r16's final database: `make signoff` at commit 2e28a16 (run r17)
-ended with SIGNOFF PASS from the sign-off command and all six own checks
-passing, the release run (`signoff run signoff/granville_trq.toml
---release`, after `make signoff` and `make handoff`) gave SIGNOFF PASS
-with all 28 applicable checks, the DRC draws with seeds 1 to 5 were clean,
-and every hand-off view was built and read back
-(runs/r16_eco_checker_passes.rst, runs/r16_handoff.rst). The make signoff
-that passed reused the stages from synthesis to detailed route that run
-r14 had built from a clean checkout, whose inputs had not changed.
+The figures of both releases come from the sign-off command's checks on
+the final database and GDS, its bench runs, and the project's own checks
+(`make own-checks`). Release 1.0's are those of run r16's final database:
+`make signoff` at commit 2e28a16 (run r17) ended with SIGNOFF PASS and all
+six own checks passing, the release run gave SIGNOFF PASS with all 28
+applicable checks, the DRC draws with seeds 1 to 5 were clean, and every
+hand-off view was built and read back (runs/r16_eco_checker_passes.rst,
+runs/r16_handoff.rst). Release 1.1's are those of run r21's final database
+(commit fa7496c, runs/r21_clean_run_eco_fix.rst).
 
-| Target | Limit | Release 1.0 (run, commit) | Release 1.1 (run, commit) |
+| Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) |
 |---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17, 2e28a16) | SIGNOFF FAIL, 20 passed, 7 failed on two faults of the flow, fixed since (r20, bacca51) |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release run, 2e28a16) | not run |
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 (r16) | same RTL |
-| Latency, header to output beat 1 | at most 56 cycles | 55 (r16) | same RTL |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 (r16) | same RTL and bench |
-| Coverage | 90% of lines and branches | 100% and 99.8% (r16) | same RTL and bench |
-| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS (r16, 7c8cd78) | +6.9 ps, SS (r20, bacca51, not signed off); -16.2 ps before the ECO |
-| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF (r16, 7c8cd78) | +5.2 ps, FF (r20, bacca51, not signed off); +0.9 ps before the ECO |
-| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,615 (2,521 HB4xp67, 94 BUFx2): 2,399 at the tree, 216 at global route (r20, bacca51, not signed off) |
-| Router's markers after detailed route | 0 | 0 (r16) | 0 after 9 iterations; 24,413, 3,719 and 2,600 after the first three, against 25,555, 3,872 and 2,903 (r20, bacca51); 1 short left by the ECO's checker passes (r20, bacca51, not signed off) |
-| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work (9 iterations, 25,555 markers after the first) | 1.86 h alone on a faster machine (r20); 48, 71 and 54 min for the first three iterations on the older one (r19) |
-| Slew at SS | 320 ps (Liberty) | worst 317.7 ps (r16) | within the Liberty's limit: the electrical check passed; the worst slew was not extracted (r20, not signed off) |
-| Port-register skew | 62.5 ps | 44.2 ps, SS (r16) | 41.3 ps; every port register within 18.5 ps of the budgets' reference pin at SS and 14.2 ps at FF (`make port-registers`) (r20, bacca51, not signed off) |
-| Register clock-pin slew at TT | 60 ps | 54.6 ps (r16) | 49.4 ps (r20, bacca51, not signed off) |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS (r16) | not measured: the check's workload bench failed on r20's netlist |
-| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (r16; estimate) | not measured (r20: bench failed) |
-| Cells | 100,000 | 81,697 synthesized, 93,769 final (r16) | 81,697 synthesized, 90,497 final (r20, bacca51, not signed off) |
-| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final (r16) | 55.97% at the floorplan, 61.77% final (r20, bacca51, not signed off) |
-| Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.4 um2 |
-| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (r16, run r18's measure) | final: 351.7 to 418.4 ps at SS, 198.7 to 244.4 ps at FF in the tree, up to 428.6 ps at SS with the ECO's two clock buffers (r20, bacca51, not signed off) |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17) | SIGNOFF PASS, 27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, the record check included |
+| Own checks (`make own-checks`) | all pass | 6 of 6 | 6 of 6 |
+| DRC draws, seeds 1 to 5 | no marker judged | clean | clean: 0 markers judged at each seed |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 | 8.0 (same RTL) |
+| Latency, header to output beat 1 | at most 56 cycles | 55 | 55 (same RTL) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
+| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
+| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS | +8.1 ps, SS (engine 1's `booth_one_q8[2]` to `weighted_sum_q9[23]`); +8.4 ps before the ECO |
+| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF | +8.05 ps, FF; -1.1 ps before the ECO |
+| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,668 (2,517 HB4xp67, 151 BUFx2): 2,399 at the tree, 212 at global route, 57 at the ECO |
+| Router's markers after detailed route | 0 | 0 | 0 after 7 iterations (24,395, 3,654 and 2,863 after the first three, against r14's 25,555, 3,872 and 2,903); 0 on the ECO's changed nets after the ECO fix |
+| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work | 1.85 h alone, 32.4 GB peak |
+| Data slew at SS | 320 ps (Liberty) | worst 317.7 ps | worst 244.5 ps |
+| Port-register skew | 62.5 ps | 44.2 ps, SS | 44.3 ps (shift mode at SS, scan flip-flops counted as scan_in's registers); 17.5 ps in functional mode at SS |
+| Register clock-pin slew at TT | 60 ps | 54.6 ps | 51.5 ps |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | 1.31% VDD (9.2 mV, at output bank 0's RAM), 0.86% VSS (6.0 mV) |
+| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (estimate) | 46.9 mW, six RAMs 31.8 mW (estimate) |
+| Cells | 100,000 | 81,697 synthesized, 93,769 final | 81,697 synthesized, 90,569 final |
+| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final | 55.97% at the floorplan, 61.78% final |
+| Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.0 um2 |
+| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (run r18's measure) | 353.4 to 412.9 ps at SS, 200.4 to 240.6 ps at FF in the tree; 420.7 to 431.9 ps at SS for the 21 registers behind the ECO's two clock buffers |
 | RAM clock past the register mean, before repair, FF | (reported) | up to 47.1 ps (r18) | up to 8.4 ps (r19) |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW (r16) | not measured (r20: bench failed) |
-| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (r16, corrected check; RAM figures are the specification's budget scaled by access counts) | not measured (r20: bench failed) |
-| Hand-off views, each read back | 9 views | 9 built and read back (r16) | not run |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | 10.5% and 33.6% of 25.25 mW |
+| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (corrected check; RAM figures are the specification's budget scaled by access counts) | 25.25 + 18.0 = 43.2 mW, 8.48 + 5.85 = 14.3 mW, 2.65 + 1.8 = 4.5 mW |
+| Hand-off views, each read back | 9 views | 9 built and read back | 9 built and read back |
 
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front
@@ -152,13 +176,18 @@ are the fewest that keep one group every 8 cycles (doc/plan.rst, section
 Size). The specification's limit is 100,000 cells, and the sign-off size
 check lets the synthesized netlist hold 1.5 times that.
 
-The function figures come from the bench runs of the sign-off command, the
-back-end figures from its timing, layout and deck checks on the final
-database and GDS, and the rest from the project's own checks (`make
-own-checks`).
-
 ## Noticed and not worked on
 
+- The ECO's checker passes move a marker from net to net: a net that the
+  router draws again can break the corner rule against any held net on its
+  path, and from the third pass the held neighbours are routed too, so the
+  markers spread to longer nets (run r21). The ECO fix closes what they
+  leave; the passes themselves were not changed.
+- The checker's session in r21's ECO passes peaked at 45.5 GB on a
+  machine of 47 GB without swap, because the boxes around the changed
+  nets covered most of the core (r20: 20.1 GB). A run whose ECO spreads
+  its cells wider could run out of memory there; the boxes were not
+  split.
 - Release 1.0's own clock-tree check, run on its final database with the
   shift constraints of release 1.0, finds 9,726 gated registers without a
   rising clock arrival in shift mode and fails there (run r18); the cause
@@ -180,12 +209,15 @@ own-checks`).
   sign-off command's equivalence check after the whole run. The tree stage
   now stops on the fault's kind, not on every kind of rewiring.
 - The detailed router does not hold its wires to the corner-spacing rule
-  against the wires that the ECO holds as special nets; each checker pass
-  of the ECO can therefore leave such a marker at the edge of what it
-  rerouted (run r20's trial of a wider rerouting rule).
-- Run r20's clock-tree figures show the registers' mid arrival spanning
-  66.7 ps at SS in the final database, with 32.7 ps between the leaves of
-  one branch in u_output's fine branches.
+  against the wires that the ECO holds as special nets (runs r15, r20 and
+  r21).
+- In r21's final database the registers' mid arrivals at SS span 59.5 ps
+  in the tree (32.3 ps between the leaves of one branch), and the 21
+  registers behind the ECO's clock buffers come up to 19 ps later.
+- The two routes of one netlist, r20 and r21, ended 24.6 ps apart in setup
+  before the ECO (-16.2 and +8.4 ps at SS).
+- The kit's SIMPLE RVT FF Liberty of 211120 is a link to its 250407
+  release (STA-1111 warnings).
 
 ## RTL freeze
 
@@ -219,8 +251,8 @@ and the floorplan check (scripts/check_floorplan.tcl).
 | Command | Does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
-| `make cts grt route eco finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of run r20 the stages up to global route took half an hour at eight threads, the detailed route 1.9 hours, the ECO 50 minutes and the sign-off command with the own checks 40 minutes (runs/r20_clean_run_scan_reorder_fault.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 40 GB, so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
+| `make cts grt route eco eco-fix finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, the ECO fix of any router's checker markers that the ECO leaves open (flow/eco_fix.tcl), and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make handoff` | the hand-off views in `build/granville_trq/handoff/` (release 1.1 on main, 1.0 at commit 2e28a16), each read back once; the LEF's pins are compared with release 1.0's (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |

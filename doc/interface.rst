@@ -271,6 +271,46 @@ takes is therefore the evaluation of one word against one whole table.
 ``FULLNESS`` is still updated by a cancelled word. Words are dropped during a
 core reset.
 
+Evaluate command
+~~~~~~~~~~~~~~~~
+
+From release 1.2 on, a write with ``CTRL.evaluate`` (bit 16) set evaluates
+the word in ``FULLNESS`` again against the lambda table as it stands, so a
+rewritten table takes effect without waiting for the next fullness word. The
+command is timed from cycle e, the ``clk`` cycle in which the write is
+performed (the cycle in which a word would have to be accepted to meet it).
+It acts as a word with the value of ``FULLNESS`` accepted in cycle e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - no word accepted in cycles e - 1 and e
+     - ``BASE`` takes the command's result five cycles after e; a header
+       accepted in cycle h takes it when h >= e + 5
+   * - a word accepted in cycle e - 1
+     - the command evaluates that word, which ``FULLNESS`` holds by then
+   * - a word accepted in cycle e
+     - the word is evaluated in its own cycles, and the command has no
+       effect, because the word is newer than ``FULLNESS``
+   * - a word accepted in cycle e + 1 or later
+     - the command's result is written first, and the word's one or more
+       cycles later
+   * - a ``THRESHOLD`` or ``SEGMENT`` write performed in cycles e + 1 to
+       e + 4
+     - the command's evaluation is cancelled, as a word's would be, and
+       ``BASE`` keeps its value
+   * - the write reaches the ``clk`` side during a core reset
+     - the transfer ends with ``apb_pslverr`` and nothing is evaluated, as
+       with every access then
+
+The ``stall`` and ``admit`` fields of the same write are written as usual,
+and the bit reads as 0. In releases 1.0 and 1.1 the bit is ignored, and the
+``ID`` revision (bits 7:4) tells software which release it has. A run that
+never sets the bit gives the same results in every release, apart from the
+``ID`` read.
+
 Registers
 ---------
 
@@ -292,14 +332,17 @@ with ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4754_5202
-     - identification; bits 3:0 are ``ENGINES``
+     - 0x4754_5202 (release 1.0 and 1.1), 0x4754_5212 (release 1.2)
+     - identification; 3:0 ``ENGINES``; 7:4 revision (0 in release 1.0 and
+       1.1, 1 in release 1.2)
    * - 0x004
      - ``CTRL``
      - RW
      - 0x0000_0400
      - 1:0 ``stall``, one bit per engine; 14:8 ``admit`` (1 to 64; 0 admits
-       no group; above 64 is read back as written and acts as 64)
+       no group; above 64 is read back as written and acts as 64); 16
+       ``evaluate`` (release 1.2 on, reads 0): writing 1 evaluates
+       ``FULLNESS`` again
    * - 0x008
      - ``STATUS``
      - RO

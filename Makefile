@@ -101,3 +101,4 @@ clean-flow:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/ci.mk
+include flow/eco_function.mk

@@ -275,41 +275,56 @@ Evaluate command
 ~~~~~~~~~~~~~~~~
 
 From release 1.2 on, a write with ``CTRL.evaluate`` (bit 16) set evaluates
-the word in ``FULLNESS`` again against the lambda table as it stands, so a
-rewritten table takes effect without waiting for the next fullness word. The
-command is timed from cycle e, the ``clk`` cycle in which the write is
-performed (the cycle in which a word would have to be accepted to meet it).
-It acts as a word with the value of ``FULLNESS`` accepted in cycle e:
+the last fullness word again against the lambda table as it stands, so a
+rewritten table takes effect without waiting for the next word. The command
+is timed from cycle e, the ``clk`` cycle in which the write is performed.
+Seen from the ports, cycle e begins at the third rising ``clk`` edge after
+the ``apb_clk`` edge that first samples ``apb_psel`` and ``apb_penable`` high,
+or one cycle later, depending on the synchronizer. The command acts as a
+word accepted in cycle e whose value is the last word accepted in cycle e - 1
+or earlier:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - no word accepted in cycles e - 1 and e
+   * - no word accepted in cycle e
      - ``BASE`` takes the command's result five cycles after e; a header
        accepted in cycle h takes it when h >= e + 5
-   * - a word accepted in cycle e - 1
-     - the command evaluates that word, which ``FULLNESS`` holds by then
    * - a word accepted in cycle e
      - the word is evaluated in its own cycles, and the command has no
-       effect, because the word is newer than ``FULLNESS``
+       effect, because the word is newer
    * - a word accepted in cycle e + 1 or later
      - the command's result is written first, and the word's one or more
        cycles later
-   * - a ``THRESHOLD`` or ``SEGMENT`` write performed in cycles e + 1 to
-       e + 4
-     - the command's evaluation is cancelled, as a word's would be, and
-       ``BASE`` keeps its value
    * - the write reaches the ``clk`` side during a core reset
      - the transfer ends with ``apb_pslverr`` and nothing is evaluated, as
        with every access then
+   * - the write is performed in cycle e and a core reset takes effect in
+       cycles e + 1 to e + 5
+     - the transfer ends normally, and the reset clears ``BASE`` and the
+       table instead of the evaluation
+
+Because a word in cycle e or e + 1 gives different ``BASE`` values for one
+cycle, and cycle e is known from the ports only to within one cycle, a word
+within one cycle of that window can give either neighbouring outcome. The
+settled ``BASE`` is the last word's result in every case.
+
+A ``THRESHOLD`` or ``SEGMENT`` write cancels the command's evaluation exactly
+as it cancels a word's, but this never happens at the ports, because two
+performed accesses are at least 55 ``clk`` cycles apart (see APB transfers).
+The command therefore evaluates the table left by every earlier transfer,
+and ``BASE`` holds its result before the next access is performed.
 
 The ``stall`` and ``admit`` fields of the same write are written as usual,
-and the bit reads as 0. In releases 1.0 and 1.1 the bit is ignored, and the
-``ID`` revision (bits 7:4) tells software which release it has. A run that
-never sets the bit gives the same results in every release, apart from the
-``ID`` read.
+and the bit reads as 0. A header accepted in cycles e to e + 4 still takes
+the old ``BASE``, so to rewrite the table while the input is stalled, issue
+the command in a write of its own before the write that clears the stall
+bits or raises ``admit``. In releases 1.0 and 1.1 the bit is ignored. The
+``ID`` revision (bits 7:4) tells software whether the command is present. A
+run that never sets the bit gives the same results in every release, apart
+from the ``ID`` read.
 
 Registers
 ---------
@@ -443,7 +458,10 @@ with ``apb_prdata`` and ``apb_pslverr``. The request and the acknowledge
 each cross through two flip-flops, so ``apb_pready`` rises in the fifth to
 seventh access cycle (``apb_penable`` high), depending on the phase of the
 two clocks, when no reset intervenes. ``apb_prdata`` is 0 after a write and
-after an error.
+after an error. The ``clk`` side performs two accesses at least 55
+``clk`` cycles apart, because the bridge takes the next transfer only after
+the acknowledge of the last one has fallen through its synchronizer, at least
+seven ``apb_clk`` edges after the last capture.
 
 Resets
 ------
@@ -506,7 +524,8 @@ First transfer after a reset
    * - ``rst_n`` rises
      - APB
      - a transfer whose request reaches the ``clk`` side from the fourth
-       ``clk`` cycle on is performed; an earlier one ends with an error
+       ``clk`` cycle on is performed; an earlier one may be performed or end
+       with an error
    * - ``apb_rst_n`` rises
      - APB
      - a transfer with ``apb_psel`` and ``apb_penable`` high from the third

@@ -455,7 +455,9 @@ of its result's beat 2. In a cycle in which the block holds no group,
 ``rst_n`` has been high for more than 16 ``clk`` cycles and no beat or
 fullness word has been transferred in the last 16, every coarse gate's
 enable is low, except that the registers' gate may be open until 16 cycles
-after ``apb_psel`` was last high. While the block holds no group, only a
+after ``apb_psel`` was last high, and from release 1.2 on rate control's gate
+is open in cycles e + 2 to e + 6 after an evaluate command performed in
+cycle e. While the block holds no group, only a
 rate-table command enables a RAM: a performed command enables its engine's
 rate RAM in exactly one cycle before its APB transfer ends, and a refused one
 enables none.

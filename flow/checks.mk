@@ -5,6 +5,8 @@ FINAL_NETLIST ?= $(OUT_DIR)/final.v
 FINAL_SPEF ?= $(OUT_DIR)/final.spef
 SCAN_CHAIN_LIST ?= $(OUT_DIR)/6_scan_chains.txt
 CHECK_THREADS ?= 4
+CHECK_DESIGN ?= design.json
+CHECK_ROOT ?= build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_ENV := FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
   SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(or $(PYTHON),python3)
@@ -22,10 +24,10 @@ own-checks:
 	echo "own checks: all $(words $(OWN_CHECKS)) passed"
 
 check-reset-x:
-	$(CHECK_ENV) scripts/check_reset_x.sh design.json build/checks/reset_x
+	$(CHECK_ENV) scripts/check_reset_x.sh $(CHECK_DESIGN) $(CHECK_ROOT)/reset_x
 
 check-scan-shift:
-	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/scan_shift scripts/check_scan_shift.sh
+	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/scan_shift scripts/check_scan_shift.sh
 
 check-slvt-share:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_slvt_share.tcl
@@ -34,10 +36,10 @@ check-utilization:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
 check-clock-tree:
-	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/clock_tree scripts/check_clock_tree.sh
+	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/clock_tree scripts/check_clock_tree.sh
 
 check-power:
-	$(CHECK_ENV) CHECK_OUT_DIR=build/checks/power scripts/check_power.sh
+	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/power scripts/check_power.sh
 
 # Clock insertion delay of the final block, a session per corner. It reports
 # figures and judges none, so it stays out of own-checks.

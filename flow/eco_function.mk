@@ -13,3 +13,127 @@ eco-src:
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch; done
 	@echo "eco-src: $(ECO_SRC) with $(notdir $(ECO_PATCHES))"
+
+# Synthesize the patched RTL as release 1.1 was synthesized. Its netlist is
+# the reference of the ECO's equivalence check, and its flip-flop count is
+# compared with the ECO's.
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	printf 'set_driving_cell %s\nset_load %s\n' $(SYNTH_DRIVER) $(SYNTH_LOAD_FF) > $(ECO_OUT)/abc.constr
+	OUT_DIR=$(ECO_OUT) VERILOG_FILES="$(ECO_RTL_FILES)" /usr/bin/time -f 'eco synth %e s %M kB' \
+	  $(YOSYS) -c flow/synth.tcl > $(ECO_OUT)/logs/1_synth.log 2>&1
+	@tail -1 $(ECO_OUT)/logs/1_synth.log
+
+# Netlist change on release 1.1's database as its ECO fix left it: its
+# finish stage then only stubs unloaded RAM pins and writes views, and does
+# so again on the ECO's database
+RELEASE_OUT := build/$(DESIGN)
+ECO_START ?= $(RELEASE_OUT)/8_eco_fix.odb
+ECO_SCAN_CHAINS ?= $(RELEASE_OUT)/6_scan_chains.txt
+
+.PHONY: eco-function
+eco-function: $(ECO_OUT)/8_route.odb
+
+$(ECO_OUT)/8_route.odb: $(ECO_START) $(ECO_SCAN_CHAINS) $(COMMON) flow/corners.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_function.tcl
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	@echo "release 1.2 netlist change"
+	OUT_DIR=$(ECO_OUT) ECO_START=$(ECO_START) ECO_SCAN_CHAINS=$(ECO_SCAN_CHAINS) NUM_THREADS=$(ROUTE_THREADS) \
+	  /usr/bin/time -f 'eco function %e s %M kB' openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function.tcl \
+	  > $(ECO_OUT)/logs/8_function.log 2>&1 || { rm -f $@; exit 1; }
+	@grep -E '^eco_function:' $(ECO_OUT)/logs/8_function.log
+
+# Timing ECO of release 1.1 with every start cell kept on its site
+# (flow/eco_function_timing.tcl), then the router's checker passes and the
+# ECO fix on the changed nets. The netlist change's routed nets join the
+# timing ECO's changed nets, so the checker sees them whether or not the
+# timing ECO changes anything: the router does not hold its wires to the
+# corner rule against held nets.
+ECO_ENV := OUT_DIR=$(ECO_OUT) NUM_THREADS=$(ROUTE_THREADS)
+ECO_OPENROAD := openroad -no_init -exit -threads $(ROUTE_THREADS)
+
+.PHONY: eco-timing eco-timing-fix eco-finish
+eco-timing: $(ECO_OUT)/8_eco.odb
+eco-timing-fix: $(ECO_OUT)/8_eco_fix.odb
+eco-finish: $(ECO_OUT)/final.gds
+
+$(ECO_OUT)/8_eco.odb: $(ECO_OUT)/8_route.odb flow/eco.tcl flow/eco_function_timing.tcl flow/eco_swap.tcl flow/eco_drc.tcl flow/eco_check_drc.tcl
+	@echo "release 1.2 timing ECO"
+	$(ECO_ENV) /usr/bin/time -f 'eco timing %e s %M kB' $(ECO_OPENROAD) flow/eco_function_timing.tcl \
+	  > $(ECO_OUT)/logs/8_eco.log 2>&1 || { rm -f $@; exit 1; }
+	@grep -E '^(eco|eco_function_timing):' $(ECO_OUT)/logs/8_eco.log
+	@[ -e $(ECO_OUT)/8_eco.spef ] || cp $(ECO_OUT)/8_route.spef $(ECO_OUT)/8_eco.spef
+	sort -u $(ECO_OUT)/8_eco_changed.txt $(ECO_OUT)/8_function_changed.txt > $(ECO_OUT)/8_eco_changed.new
+	mv $(ECO_OUT)/8_eco_changed.new $(ECO_OUT)/8_eco_changed.txt
+	@echo "eco: $$(wc -l < $(ECO_OUT)/8_eco_changed.txt) changed nets for the checker passes"
+	@for pass in $$(seq 2 $$(($(ECO_DRC_PASSES) + 1))); do \
+	  $(ECO_ENV) ECO_PASS=$$pass /usr/bin/time -f "eco pass $$pass %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_drc.tcl > $(ECO_OUT)/logs/8_eco_pass$$pass.log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_pass$$pass.log; rm -f $@; exit 1; }; \
+	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_pass$$pass.log; \
+	  [ "$$(cat $(ECO_OUT)/8_eco_drc_status.txt)" = routed ] || break; \
+	done
+
+ECO_FUNCTION_FIX_DIR := $(ECO_OUT)/eco_fix
+$(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco.odb flow/eco_fix.tcl
+	@rm -rf $(ECO_FUNCTION_FIX_DIR) $@
+	@if [ "$$(cat $(ECO_OUT)/8_eco_drc_status.txt 2>/dev/null)" != open ]; then \
+	  echo "ECO fix: no marker left open by the ECO"; \
+	  cp $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
+	  cp $(ECO_OUT)/8_eco.odb $@; \
+	  exit 0; \
+	fi; \
+	echo "ECO fix of the markers left open by the ECO"; \
+	mkdir -p $(ECO_FUNCTION_FIX_DIR)/logs; \
+	cp $(ECO_OUT)/8_eco.odb $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco.spef $(ECO_OUT)/8_eco_changed.txt $(ECO_FUNCTION_FIX_DIR)/; \
+	for pass in $$(seq 1 $$(($(ECO_FIX_PASSES) + 1))); do \
+	  OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_fix.tcl > $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log; exit 1; }; \
+	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log; \
+	  [ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
+	done; \
+	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
+	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.odb $@
+
+# Final database, views and GDS as in release 1.1
+$(ECO_OUT)/final.gds: $(ECO_OUT)/8_eco_fix.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py
+	@echo "release 1.2 final database, netlists, parasitics, views and GDS"
+	OUT_DIR=$(ECO_OUT) /usr/bin/time -f 'eco finish %e s %M kB' $(OPENROAD) flow/finish.tcl > $(ECO_OUT)/logs/9_finish.log 2>&1
+	for corner in ss ff; do \
+	  OUT_DIR=$(ECO_OUT) MODEL_CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(ECO_OUT)/logs/9_model_$$corner.log 2>&1; \
+	done
+	OUT_DIR=$(ECO_OUT) $(PYTHON) flow/layout_image.py $(ECO_OUT)/final.def $(ECO_OUT)/reports/final.png > $(ECO_OUT)/logs/9_image.log 2>&1
+	OUT_DIR=$(ECO_OUT) $(PYTHON) flow/unit_image.py $(ECO_OUT)/final.def $(ECO_OUT)/1_synth_units.txt $(ECO_OUT)/reports/final_units.png \
+	  --title "$(DESIGN) release 1.2 final.def" > $(ECO_OUT)/logs/9_unit_image.log 2>&1
+	OUT_DIR=$(ECO_OUT) $(PYTHON) flow/stream_gds.py $(ECO_OUT)/final.def $@.new > $(ECO_OUT)/logs/9_gds.log 2>&1
+	mv $@.new $@
+	@grep -E '^(finish|gds):' $(ECO_OUT)/logs/9_finish.log $(ECO_OUT)/logs/9_gds.log
+
+# Release 1.1 from synthesis on, then the ECO, its sign-off and the own
+# checks on its database. Every step runs even when an earlier one fails.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-eco own-checks-eco
+own-checks-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks OUT_DIR=$(ECO_OUT) CHECK_DESIGN=eco/design.json CHECK_ROOT=build/checks_eco || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-eco-counts || failed="$$failed check-eco-counts"; \
+	if [ -n "$$failed" ]; then echo "own checks on release 1.2 failed:$$failed"; exit 1; fi
+
+signoff-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory eco-synth eco-finish || failed="$$failed eco-flow"; \
+	signoff run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_ARGS) || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed eco-own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: release 1.1 and release 1.2 signed off, own checks passed"
+
+# ECO counts against eco/expected.toml, with the patched RTL's synthesis
+.PHONY: check-eco-counts
+check-eco-counts:
+	$(PYTHON) scripts/check_eco_counts.py --expected eco/expected.toml --cells $(ECO_OUT)/8_function_cells.txt \
+	  --start-netlist $(RELEASE_OUT)/final.v --final-netlist $(ECO_OUT)/final.v \
+	  --start-synth $(RELEASE_OUT)/1_synth.v --eco-synth $(ECO_OUT)/1_synth.v

@@ -59,8 +59,9 @@ eco-timing: $(ECO_OUT)/8_eco.odb
 eco-timing-fix: $(ECO_OUT)/8_eco_fix.odb
 eco-finish: $(ECO_OUT)/final.gds
 
-$(ECO_OUT)/8_eco.odb: $(ECO_OUT)/8_route.odb flow/eco.tcl flow/eco_function_timing.tcl flow/eco_swap.tcl flow/eco_drc.tcl flow/eco_check_drc.tcl
+$(ECO_OUT)/8_eco.odb: $(ECO_OUT)/8_route.odb flow/eco.tcl flow/eco_function_timing.tcl flow/eco_swap.tcl
 	@echo "release 1.2 timing ECO"
+	rm -f $(ECO_OUT)/8_eco_passes.txt
 	$(ECO_ENV) /usr/bin/time -f 'eco timing %e s %M kB' $(ECO_OPENROAD) flow/eco_function_timing.tcl \
 	  > $(ECO_OUT)/logs/8_eco.log 2>&1 || { rm -f $@; exit 1; }
 	@grep -E '^(eco|eco_function_timing):' $(ECO_OUT)/logs/8_eco.log
@@ -68,18 +69,23 @@ $(ECO_OUT)/8_eco.odb: $(ECO_OUT)/8_route.odb flow/eco.tcl flow/eco_function_timi
 	sort -u $(ECO_OUT)/8_eco_changed.txt $(ECO_OUT)/8_function_changed.txt > $(ECO_OUT)/8_eco_changed.new
 	mv $(ECO_OUT)/8_eco_changed.new $(ECO_OUT)/8_eco_changed.txt
 	@echo "eco: $$(wc -l < $(ECO_OUT)/8_eco_changed.txt) changed nets for the checker passes"
+
+# The passes work on 8_eco.odb in place; a failed pass leaves the database
+# of the pass before it, and the next make goes on from there.
+$(ECO_OUT)/8_eco_passes.txt: $(ECO_OUT)/8_eco.odb flow/eco_drc.tcl flow/eco_function_pass.tcl flow/eco_function_check_drc.tcl
 	@for pass in $$(seq 2 $$(($(ECO_DRC_PASSES) + 1))); do \
-	  $(ECO_ENV) ECO_PASS=$$pass /usr/bin/time -f "eco pass $$pass %e s %M kB" \
-	    $(ECO_OPENROAD) flow/eco_drc.tcl > $(ECO_OUT)/logs/8_eco_pass$$pass.log 2>&1 \
-	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_pass$$pass.log; rm -f $@; exit 1; }; \
+	  $(ECO_ENV) ECO_PASS=$$pass ECO_PASS_SCRIPT=flow/eco_drc.tcl /usr/bin/time -f "eco pass $$pass %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_function_pass.tcl > $(ECO_OUT)/logs/8_eco_pass$$pass.log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_pass$$pass.log; exit 1; }; \
 	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_pass$$pass.log; \
 	  [ "$$(cat $(ECO_OUT)/8_eco_drc_status.txt)" = routed ] || break; \
 	done
+	cp $(ECO_OUT)/8_eco_drc_status.txt $@
 
 ECO_FUNCTION_FIX_DIR := $(ECO_OUT)/eco_fix
-$(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco.odb flow/eco_fix.tcl
+$(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl
 	@rm -rf $(ECO_FUNCTION_FIX_DIR) $@
-	@if [ "$$(cat $(ECO_OUT)/8_eco_drc_status.txt 2>/dev/null)" != open ]; then \
+	@if [ "$$(cat $(ECO_OUT)/8_eco_passes.txt)" != open ]; then \
 	  echo "ECO fix: no marker left open by the ECO"; \
 	  cp $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
 	  cp $(ECO_OUT)/8_eco.odb $@; \
@@ -89,8 +95,9 @@ $(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco.odb flow/eco_fix.tcl
 	mkdir -p $(ECO_FUNCTION_FIX_DIR)/logs; \
 	cp $(ECO_OUT)/8_eco.odb $(ECO_OUT)/8_eco.v $(ECO_OUT)/8_eco.spef $(ECO_OUT)/8_eco_changed.txt $(ECO_FUNCTION_FIX_DIR)/; \
 	for pass in $$(seq 1 $$(($(ECO_FIX_PASSES) + 1))); do \
-	  OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
-	    $(ECO_OPENROAD) flow/eco_fix.tcl > $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log 2>&1 \
+	  OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass ECO_PASS_SCRIPT=flow/eco_fix.tcl \
+	    /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_function_pass.tcl > $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log 2>&1 \
 	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log; exit 1; }; \
 	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log; \
 	  [ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \

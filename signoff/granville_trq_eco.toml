@@ -70,3 +70,22 @@ sources.VSS = [["M9", 13.58, 50.0], ["M9", 13.58, 100.0], ["M9", 13.58, 150.0], 
 top = "granville_trq_tb"
 files = ["build/granville_trq_eco/src/tb/trq_ref_pkg.sv", "build/granville_trq_eco/src/tb/granville_trq_tb.sv", "build/granville_trq_eco/src/tb/trq_cell_probes.sv"]
 plusargs = ["+test=idle +probes", "+test=tables +probes"]
+
+# Release 1.2 is an ECO of release 1.1's final database. Fill is taken out
+# where new cells go and put back around them, so its cells differ.
+[frozen]
+start = "build/granville_trq/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are removed to free sites for the ECO's cells and placed again around them; no other cell of release 1.1 is left unused by the change"
+
+# ECO bounds from the netlist change's own list (eco/expected.toml): 51
+# cells and 139 routed nets, with up to 40 hold and slew cells of the timing
+# ECO and 60 nets of its repair and the checker passes
+[[goal]]
+figure = "cells_added"
+max = 91
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200

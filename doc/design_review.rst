@@ -229,3 +229,129 @@ are endpoints, not registers, and they came from the shift constraints
 holding ``scan_en`` at 1 (runs/r16_shift_timing_at_chip.rst). The RAM power
 at a quarter of the rate is computed in the own power check, which now
 counts each RAM from its accesses (runs/r16_power_quarter_rate.rst).
+
+Release 1.2
+-----------
+
+The plan for release 1.2 was reviewed in the same way before its first
+trial. Its first draft asked for a cost-saturation flag; the review showed
+that the flag could never be set (B1), and the plan changed to the evaluate
+command. The specification of the command was then reviewed on its own,
+with only the requirements, the interface document and the patched RTL,
+by working cases through it in simulation (C1 to C7); C8 is a fault of
+release 1.1's text that the same cases showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With full-scale levels, ``lambda_inv`` 65,535 and every rate entry
+       4,095, a final cost is at most 16 x 26,334 = 421,344, about M/637,
+       so a saturation flag could never be set and the bench comment that
+       claimed to saturate the costs was wrong.
+     - serious
+     - The flag was dropped. The bound and its derivation are in the
+       specification's Trellis section, and the comment says what the test
+       sends.
+     - model/test_model.py, which checks the bound over every magnitude and
+       QP and the trellis at the extreme cases
+   * - B2
+     - The timing ECO writes its changed-net list from its own changes
+       alone, so with timing met the checker passes would never see the
+       netlist change's nets, which can break the M3 corner rule against
+       held nets (run r15).
+     - serious
+     - The netlist change's routed nets join the changed-net list, and the
+       checker passes and the ECO fix run on it whether or not the timing
+       ECO changed anything (flow/eco_function.mk).
+     - the checker's lines for those nets in the ECO's run record
+   * - B3
+     - Every bench run reads ``ID`` at its start and expects 0x4754_5202,
+       so with the revision all eleven runs fail, and gatesim, coverage and
+       mutants with them.
+     - serious
+     - The bench patch changes that expected value, and that is the only
+       change to a release 1.1 test. The interface document gives both
+       reset values.
+     - the ECO configuration's bench on the unpatched bench (all eleven
+       runs fail on the ``ID`` read) and on the patched one
+   * - B4
+     - The timing ECO unlocks a start cell that it resizes and legalizes it,
+       so the cell can move, and the frozen placement rule fails.
+     - serious
+     - The release 1.2 timing ECO (flow/eco_function_timing.tcl) keeps a
+       resized start cell on its site where the new footprint covers no
+       other cell, and gives it its old master back where it would.
+     - the sign-off command's frozen check of the ECO
+   * - B5
+     - Per-module remapping moves a synthesis's cell count by more than
+       the change (81,697 against 81,292 cells for one added register), so
+       cell and net goals cannot come from a synthesis.
+     - moderate
+     - The expectation comes from the netlist change's own list (51 cells,
+       one of them a flip-flop) with allowances for the timing ECO's cells
+       and the checker's reroutes (eco/expected.toml); the synthesis of the
+       patched RTL checks the flip-flop count alone (10,266 to 10,267).
+     - scripts/check_eco_counts.py in the own checks of release 1.2, and
+       the sign-off command's goals
+   * - C1
+     - A ``THRESHOLD`` or ``SEGMENT`` write in cycles e + 1 to e + 4 cannot
+       happen, because the bridge performs two accesses at least 55 ``clk``
+       cycles apart, so a stated outcome could not be tested.
+     - serious
+     - The row was removed; the interface states the spacing and that the
+       cancel rule therefore never meets the command.
+     - the bench's RTL-probe runs, which assert the spacing
+   * - C2
+     - A command with no group held opens rate control's gate in cycles
+       e + 2 to e + 6, which the specification's idle clock-gating statement
+       did not allow.
+     - serious
+     - The statement allows it from release 1.2 on.
+     - the ``test=idle +probes`` run of the ECO configuration's extra bench
+   * - C3
+     - Cycle e was defined inside the ``clk`` domain alone, so a bench could
+       not place a word in e - 1, e or e + 1 from the ports.
+     - moderate
+     - Cycle e is given from the ports, to within one cycle, and a word
+       within one cycle of that window may give either outcome; the settled
+       ``BASE`` is the same.
+     - the bench's sweep of the last word against the command
+   * - C4
+     - Clearing the stall bits and setting ``evaluate`` in one write leaves
+       a header accepted in cycles e to e + 4 on the old ``BASE``.
+     - moderate
+     - The interface tells software to issue the command in a write of its
+       own before the write that reopens the input.
+     - the interface document
+   * - C5
+     - A command performed just before a core reset had no stated outcome.
+     - minor
+     - A row says that the transfer ends normally and the reset clears
+       ``BASE`` and the table.
+     - the interface document
+   * - C6
+     - "The value of ``FULLNESS``" did not say in which cycle.
+     - minor
+     - The command evaluates the last word accepted in cycle e - 1 or
+       earlier.
+     - the interface document
+   * - C7
+     - The revision cannot tell release 1.0 from 1.1.
+     - minor
+     - The interface says that it tells whether the command is present.
+     - the interface document
+   * - C8
+     - Release 1.1's text said that an APB transfer reaching the ``clk``
+       side before the fourth cycle after ``rst_n`` rises ends with an
+       error; in simulation one in the second cycle was performed.
+     - serious
+     - The table of first transfers says that such a transfer may be
+       performed or end with an error.
+     - the interface document

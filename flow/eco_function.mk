@@ -144,3 +144,12 @@ check-eco-counts:
 	$(PYTHON) scripts/check_eco_counts.py --expected eco/expected.toml --cells $(ECO_OUT)/8_function_cells.txt \
 	  --start-netlist $(RELEASE_OUT)/final.v --final-netlist $(ECO_OUT)/final.v \
 	  --start-synth $(RELEASE_OUT)/1_synth.v --eco-synth $(ECO_OUT)/1_synth.v
+
+# Hand-off views of release 1.2, each read back as release 1.1's are, and
+# its LEF's pins against release 1.1's: the ECO may change none
+.PHONY: handoff-eco
+handoff-eco: $(ECO_OUT)/final.gds
+	$(MAKE) --no-print-directory $(ECO_OUT)/handoff/manifest.rst HANDOFF_FROM=$(ECO_OUT) HANDOFF_RELEASE=1.2 \
+	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco/report.json
+	$(PYTHON) scripts/lef_pins_equal.py $(RELEASE_OUT)/$(DESIGN).lef $(ECO_OUT)/handoff/$(DESIGN).lef
+	@echo "handoff: release 1.2 in $(ECO_OUT)/handoff"

@@ -153,3 +153,17 @@ handoff-eco: $(ECO_OUT)/final.gds
 	  HANDOFF_SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco/report.json
 	$(PYTHON) scripts/lef_pins_equal.py $(RELEASE_OUT)/$(DESIGN).lef $(ECO_OUT)/handoff/$(DESIGN).lef
 	@echo "handoff: release 1.2 in $(ECO_OUT)/handoff"
+
+# Scan shift timing of a release's hand-off views at SS and FF, a session
+# per corner, for the integration notes
+SHIFT_TIMING_FROM ?= $(ECO_OUT)
+.PHONY: shift-timing
+shift-timing:
+	@for corner in ss ff; do \
+	  SHIFT_CORNER=$$corner HANDOFF_NETLIST=$(SHIFT_TIMING_FROM)/handoff/$(DESIGN).v \
+	    HANDOFF_SPEF=$(SHIFT_TIMING_FROM)/handoff/$(DESIGN).spef HANDOFF_SHIFT_SDC=$(SHIFT_TIMING_FROM)/handoff/$(DESIGN).shift.sdc \
+	    $(STA) scripts/report_shift_timing.tcl > $(SHIFT_TIMING_FROM)/logs/shift_timing_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(shift_timing|FAIL)' $(SHIFT_TIMING_FROM)/logs/shift_timing_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

@@ -71,3 +71,5 @@ r21,e65161b,timing ECO,8.1,0.0,8.0,,2,,,15 swaps and 62 cells (two clock buffers
 r21,fa7496c,ECO fix,8.1,0.0,8.0,,0,,,new stage (flow/eco_fix.tcl): routed the 4-pin and 2-pin nets of the two markers around them with _070848_ held; the next check around them found no marker on their shapes; one routing pass
 r21,fa7496c,sign-off,8.1,0.0,8.05,,0,12516.5,90569,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 (stages up to the ECO at e65161b; ECO fix on): SIGNOFF PASS 27 checks; own checks 6 of 6; 2668 hold cells against 6334; IR 1.31% VDD 0.86% VSS; 46.87 mW
 r21,fa7496c,release,8.1,0.0,8.05,,0,12516.5,90569,signoff run --release after make signoff and make handoff (9 views read back): SIGNOFF PASS 28 checks incl. record; own-bench mutants 27 of 30 and 19 of 20; DRC seeds 1 to 5 clean
+r22,5ab2365,clock tree,0.0,0.0,9.0,,,,,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone with an empty build folder: synthesis to the tree stage repeat r21 exactly (2399 hold cells; setup 0.0 ps at SS and hold +9.0 ps at FF after the tree); stopped during global route to free the machine for release 1.2's ECO
+r23,08f3803,netlist change,8.1,0.0,8.1,,2,,,release 1.2 on run r21's release 1.1 database (8_eco_fix.odb): 51 cells (50 logic and u_regs.evaluate_q) placed in free sites and 139 nets routed with every other net held in 1196 s at 8 threads; the router ended with 2 markers; 3 pins over their slew limit

@@ -21,6 +21,40 @@ def netlist_cells(path):
     return counts
 
 
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+
+def unloaded_cells(path):
+    """Cells whose every output net reaches no pin and no port."""
+    with open(path) as netlist:
+        text = netlist.read()
+    ports = set()
+    for match in re.finditer(r"^\s*(?:output|inout)\s+(?:\[[^]]*\]\s*)?([^;]+);", text, re.M):
+        ports.update(name.strip() for name in match.group(1).split(","))
+    sinks = {}
+    outputs = {}
+    cell_pattern = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\?\S+)\s*\((.*?)\);", re.S | re.M)
+    for match in cell_pattern.finditer(text):
+        master, name, body = match.groups()
+        if master.startswith(("FILLER", "TAPCELL")):
+            continue
+        for pin, connection in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body):
+            for net in connection.strip("{} \n").split(","):
+                net = net.strip()
+                if not net:
+                    continue
+                if pin in OUTPUT_PINS and not master.startswith("fakeram"):
+                    outputs.setdefault(name, []).append(net)
+                else:
+                    sinks[net] = sinks.get(net, 0) + 1
+    unloaded = set()
+    for name, nets in outputs.items():
+        bare = [net.split("[")[0].lstrip("\\") for net in nets]
+        if all(sinks.get(net, 0) == 0 and net not in ports and base not in ports for net, base in zip(nets, bare)):
+            unloaded.add(name)
+    return unloaded
+
+
 def flops(counts):
     return sum(count for master, count in counts.items() if master.startswith(("SDFH", "DFFH")))
 
@@ -60,7 +94,15 @@ def main():
           f"{len(listed)} from the netlist change, {timing_cells:+d} from the timing ECO "
           f"(allowance {expected['timing_cells']})")
 
+    # Cells that the change leaves driving nothing
+    newly_unloaded = sorted(unloaded_cells(args.final_netlist) - unloaded_cells(args.start_netlist))
+    print(f"eco_counts: {len(newly_unloaded)} cells drive nothing in the ECO's netlist that drove a load before")
+    for name in newly_unloaded:
+        print(f"eco_counts: drives nothing: {name}")
+
     failures = []
+    if newly_unloaded:
+        failures.append(f"{len(newly_unloaded)} cells left driving nothing")
     if len(listed) != expected["function_cells"]:
         failures.append(f"the netlist change lists {len(listed)} cells, {expected['function_cells']} expected")
     if not flop_delta == synth_delta == listed_flops == expected["flops"]:

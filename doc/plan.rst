@@ -216,6 +216,21 @@ to the lower predecessor state. Every sum saturates at ``M``. After position 0
 the lowest cost wins, with a tie to the lower state, and the traceback gives
 each position's magnitude.
 
+A final cost never comes near ``M``. A magnitude never exceeds 1,639, so a
+rate is at most 4,095 + 336 = 4,431. The candidates ``down`` and ``up`` are
+the two reconstruction levels on either side of ``a``, within 37 x 2^(qt / 6)
+of it, so with ``lambda_inv`` at 65,535 their distortion is at most
+37^2 x 65,535 / 4,096 = 21,903 (the largest reached is 20,735). The two have
+opposite parity, so from every state each parity offers a metric of at most
+21,903 + 4,431 = 26,334. Every state can be reached from state 0 within two
+positions, so every final state has a path whose cost is at most
+16 x 26,334 = 421,344, about ``M`` / 637. Saturation therefore acts only on
+the start costs of states 1 to 3 and inside the branch metrics, where the
+distortion of zero for a large ``a`` can exceed ``M``. No input at the ports
+can saturate a final cost, and the model checks this bound at full-scale
+levels, the largest ``lambda_inv`` and the largest rate entries at every
+``qt`` (model/test_model.py).
+
 An output level carries the sign of ``c``, and a zero ``c`` counts as
 positive. The group's estimated bits are the sum of the unsaturated ``R``,
 escape term included, of each chosen level from the state in which it was

@@ -19,6 +19,15 @@ def check(name, got, expected):
         print(f"FAIL  {name}: got {got!r}, expected {expected!r}")
 
 
+def check_at_most(name, got, bound):
+    if got <= bound:
+        results["passed"] += 1
+        print(f"pass  {name}: {got} <= {bound}")
+    else:
+        results["failed"] += 1
+        print(f"FAIL  {name}: got {got!r}, bound {bound!r}")
+
+
 def flat_table(rows):
     """Return a rate table with the same rows[state] at every context and position."""
     return [[[list(row) for row in rows] for _ in range(model.POSITIONS)]
@@ -99,6 +108,42 @@ check("hand trellis final costs", costs, [992, 944, 440, 416])
 # Tie at even parity goes to the smaller magnitude
 metrics = model.branch_metrics(48, 4, 4096, flat_table([[0, 0, 2048, 0, 0]] * 4), 0, 0)
 check("even tie keeps level 0", metrics[0][0][1:], (0, 0))
+
+# Bound the path costs at the extremes
+#
+# With lambda_inv 65535 and every rate entry 4095, D(down) and D(up) stay
+# within 37^2 * 65535 / 4096 and R within 4095 + 336. Down and up differ in
+# parity, so each step offers both parities at 26334 at most.
+DISTORTION_BOUND = 37 * 37 * 65535 // 4096
+RATE_BOUND = 4095 + 336
+STEP_BOUND = DISTORTION_BOUND + RATE_BOUND
+COST_BOUND = model.POSITIONS * STEP_BOUND
+check("cost bound is 16 x 26334", (STEP_BOUND, COST_BOUND), (26334, 421344))
+
+worst_distortion = [0] * (model.QP_MAX + 1)
+worst_magnitude = [0] * (model.QP_MAX + 1)
+for qt in range(model.QP_MAX + 1):
+    for magnitude in range(32769):
+        down = model.requantize(magnitude, qt)
+        value = max(model.distortion(magnitude, down, qt, 65535),
+                    model.distortion(magnitude, down + 1, qt, 65535))
+        if value > worst_distortion[qt]:
+            worst_distortion[qt] = value
+            worst_magnitude[qt] = magnitude
+check_at_most("D(down) and D(up) at every qt and magnitude", max(worst_distortion), DISTORTION_BOUND)
+full_rates = flat_table([[4095] * 5] * 4)
+check_at_most("R at every magnitude",
+              max(model.rate(full_rates, 0, 0, 0, level) for level in range(1640)), RATE_BOUND)
+
+worst_cost = 0
+for qt in range(model.QP_MAX + 1):
+    patterns = [[32768] * 16, [32767] * 16, [0] * 16, [32768, 0] * 8,
+                [worst_magnitude[qt]] * 16, [worst_magnitude[qt], 32768] * 8]
+    for magnitudes in patterns:
+        _, _, costs = model.trellis(magnitudes, qt, 65535, full_rates, 0)
+        worst_cost = max(worst_cost, max(costs))
+check_at_most("final costs at the extremes", worst_cost, COST_BOUND)
+check_at_most("bound against M / 637", COST_BOUND, model.M // 637)
 
 # Pack and unpack beats and rate rows
 check("header packing", model.pack_header(5, 51, 63, 3), 0x033F3305)

@@ -1892,7 +1892,9 @@ module granville_trq_tb;
     end
     reg_write(A_WEIGHT, 32'd255);
     reg_write(A_WEIGHT + 12'd4, 32'd0);
-    // Push the base past 16 bits, then saturate the path costs with full-scale levels
+    // Clip BASE at 65535 and send full-scale levels in program 0 (weight 255,
+    // so lambda_inv 65535) at qt 0 to 5. These are the largest path costs that
+    // the ports can give, and they stay below M / 637, so no cost saturates.
     segments[0] = 32'h7FFF_FFFF;
     program_lambda(thresholds, segments);
     settle_base(32'd900);

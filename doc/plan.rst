@@ -344,8 +344,8 @@ is the sustained rate. A larger ``ADMIT`` lets the input RAMs absorb long
 bursts, and the latency limit then holds only for groups that find their
 engine free.
 
-Two states of the admission and dispatch logic are never reached at
-``ENGINES`` = 2, so no test can show what the logic does in them:
+Three cases of the admission, dispatch and output logic never arise
+at ``ENGINES`` = 2, so no test can show what the logic does in them:
 
 - The input never waits for beat 2 of a group while no admission slot is
   held. A header enters the slot count two cycles after its transfer, which
@@ -357,8 +357,13 @@ Two states of the admission and dispatch logic are never reached at
   goes to engine k mod 2 and its result to bank k mod 2, so engine e only
   ever writes bank e. The path by which an engine writes the other bank
   serves ``ENGINES`` = 1 and 3.
+- Two results never reach the output within one cycle of each other. The
+  input never dispatches groups in consecutive cycles and every engine has
+  the same latency from start to result, so the staged result of one engine
+  is written to its bank, which takes at most two cycles, before the other
+  engine stages its next result. The bench runs see three cycles at least.
 
-The testbench asserts both in every run on the RTL
+The testbench asserts all three in every run on the RTL
 (scripts/check_rtl_probes.sh), and a proof from reset over every input
 sequence covers the second (formal/bank_order.sby, ``make prove-bank-order``).
 

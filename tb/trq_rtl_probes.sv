@@ -45,6 +45,36 @@ module trq_bank_check #(
   end
 endmodule
 
-// The two checks need the RTL's own names, so they run on the RTL only.
+// Results reach the output at least two cycles apart, because the input
+// never dispatches groups in consecutive cycles. A staged result is then
+// written to its bank before the other engine stages its next one.
+module trq_result_gap_check #(
+  parameter int ENGINES = 2
+) (
+  input logic               clk,
+  input logic               rst,
+  input logic [ENGINES-1:0] result_valid
+);
+  bit reset_seen = 0;
+  int unsigned since_result = 1000;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1;
+      since_result = 1000;
+    end else if (reset_seen) begin
+      trq_probe_pkg::admission_samples++;
+      if (since_result < 1000) since_result++;
+      if (|result_valid) begin
+        assert ($countones(result_valid) == 1 && since_result >= 2)
+          else $error("results %b staged %0d cycles after the last one", result_valid, since_result);
+        since_result = 0;
+      end
+    end
+  end
+endmodule
+
+// These checks need the RTL's own names, so they run on the RTL only.
 bind trq_input trq_slot_check slot_check (.*);
 bind trq_output trq_bank_check #(.ENGINES(ENGINES)) bank_check (.*);
+bind trq_output trq_result_gap_check #(.ENGINES(ENGINES)) result_gap_check (.*);

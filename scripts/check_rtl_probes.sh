@@ -13,12 +13,18 @@ fail() {
   exit 1
 }
 
-# Read the RTL files and the bench runs
+# Read the RTL files, the bench's folder and the bench runs
 files=$("$python" -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
   fail "cannot read the RTL files from $design"
+bench_dir=$("$python" -c 'import json, os, sys
+files = [name for name in json.load(open(sys.argv[1]))["bench"]["files"] if name.endswith("/granville_trq_tb.sv")]
+print(os.path.dirname(files[0]))' "$design") || fail "cannot find the bench in $design"
+for file in trq_ref_pkg.sv granville_trq_tb.sv trq_cell_probes.sv trq_rtl_probes.sv; do
+  [[ -r $bench_dir/$file ]] || fail "$bench_dir/$file not found"
+done
 mapfile -t runs < <("$python" -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 [[ ${#runs[@]} -gt 0 ]] || fail "$design lists no bench runs"
-echo "rtl_probes: $(wc -w <<< "$files") RTL files and ${#runs[@]} runs from $design"
+echo "rtl_probes: $(wc -w <<< "$files") RTL files, the bench in $bench_dir and ${#runs[@]} runs from $design"
 
 # Build the bench with the probes and checks bound into the design. They
 # stay out of the sign-off bench, which may not reach inside the design, so
@@ -27,7 +33,8 @@ echo "rtl_probes: building the bench"
 if ! verilator --binary --timing -j "$threads" --top-module granville_trq_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style --Mdir "$out_dir/obj" -o bench \
     sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv $files \
-    tb/trq_ref_pkg.sv tb/granville_trq_tb.sv tb/trq_cell_probes.sv tb/trq_rtl_probes.sv > "$out_dir/build.log" 2>&1; then
+    "$bench_dir"/trq_ref_pkg.sv "$bench_dir"/granville_trq_tb.sv "$bench_dir"/trq_cell_probes.sv \
+    "$bench_dir"/trq_rtl_probes.sv > "$out_dir/build.log" 2>&1; then
   tail -20 "$out_dir/build.log"
   fail "verilator could not build the bench"
 fi

@@ -475,7 +475,10 @@ of its result's beat 2. In a cycle in which the block holds no group,
 ``rst_n`` has been high for more than 16 ``clk`` cycles and no beat or
 fullness word has been transferred in the last 16, every coarse gate's
 enable is low, except that the registers' gate may be open until 16 cycles
-after ``apb_psel`` was last high. While the block holds no group, only a
+after ``apb_psel`` was last high. From release 1.2 on, a write with
+``CTRL.evaluate`` set also opens the gate of rate control for its
+evaluation, so two gates may be open during that transfer and until 16
+cycles after it ends. While the block holds no group, only a
 rate-table command enables a RAM: a performed command enables its engine's
 rate RAM in exactly one cycle before its APB transfer ends, and a refused one
 enables none.

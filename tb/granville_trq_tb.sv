@@ -1779,6 +1779,32 @@ module granville_trq_tb;
     drain(400);
   endtask
 
+  // Send word 5000 in cycle offset of a SEGMENT[1] write's transfer, counted
+  // from apb_psel, with BASE at the value of word 10 before it, and read BASE
+  // once the evaluations have settled
+  task automatic word_meets_table_write(input int offset, input logic [31:0] segment, output logic [31:0] base,
+                                        output int unsigned transfer_cycles);
+    logic [31:0] fullness;
+    logic error;
+    int unsigned select_cycle;
+    settle_base(32'd10);
+    fork
+      reg_write(A_SEGMENT + 12'd4, segment);
+      begin
+        wait (apb_psel === 1'b1);
+        select_cycle = cycle;
+        push_word(32'd5000, select_cycle + offset);
+        wait (apb_pready === 1'b1);
+        transfer_cycles = cycle - select_cycle;
+      end
+    join
+    wait_cycles(12);
+    raw_read(A_BASE, base, error);
+    if (error !== 1'b0) fail("BASE read ended with pslverr");
+    raw_read(A_FULLNESS, fullness, error);
+    if (error !== 1'b0 || fullness !== 32'd5000) fail($sformatf("FULLNESS reads %h after word 5000", fullness));
+  endtask
+
   task automatic test_tables();
     logic [7:0][31:0] thresholds;
     logic [7:0][31:0] segments;
@@ -1870,6 +1896,42 @@ module granville_trq_tb;
     end
     check_counters();
     note("a word at h-5 reaches the header at h, a word at h-4 does not");
+
+    // Sweep one word across a table write. BASE must take the old table's
+    // value, then keep its own while the write cancels the word, which it
+    // does for words in the cycle of the write and the four before it, then
+    // take the new table's value.
+    begin
+      logic [31:0] base;
+      int unsigned transfer_cycles;
+      int outcome;
+      int phase;
+      int cancelled;
+      int offset;
+      phase = 0;
+      cancelled = 0;
+      offset = 2;
+      transfer_cycles = 1000;
+      while (offset <= int'(transfer_cycles) + 2) begin
+        program_lambda(thresholds, segments);
+        word_meets_table_write(offset, 32'd3000, base, transfer_cycles);
+        outcome = (base == 32'd6000) ? 0 : (base == 32'd400) ? 1 : (base == 32'd3000) ? 2 : -1;
+        if (outcome < phase) begin
+          fail($sformatf("word %0d cycles into a table write's transfer gave BASE %0d after a later outcome",
+                         offset, base));
+        end else begin
+          phase = outcome;
+        end
+        if (outcome == 1) cancelled++;
+        offset++;
+      end
+      if (phase != 2 || cancelled != 5) begin
+        fail($sformatf("a table write cancelled a word in %0d of %0d cycles, expected 5, last BASE %0d",
+                       cancelled, offset - 2, base));
+      end
+      program_lambda(thresholds, segments);
+      note($sformatf("a table write cancelled a word in %0d of %0d cycles of its transfer", cancelled, offset - 2));
+    end
 
     // Compare weights 64 and 128, and the extremes
     for (int i = 0; i < 8; i++) reg_write(A_WEIGHT + 12'(4 * i), (i % 2 == 0) ? 32'd64 : 32'd128);

@@ -1,5 +1,5 @@
 diff --git a/tb/granville_trq_tb.sv b/tb/granville_trq_tb.sv
-index 36e56cd..fcf02bf 100644
+index 067a45b..3ed4171 100644
 --- a/tb/granville_trq_tb.sv
 +++ b/tb/granville_trq_tb.sv
 @@ -10,6 +10,7 @@ package trq_probe_pkg;
@@ -155,8 +155,8 @@ index 36e56cd..fcf02bf 100644
        end
        K_ERRORS: m_errors = m_errors & ~data[1:0];
        K_THRESHOLD: begin
-@@ -1779,6 +1825,86 @@ module granville_trq_tb;
-     drain(400);
+@@ -1805,6 +1851,86 @@ module granville_trq_tb;
+     if (error !== 1'b0 || fullness !== 32'd5000) fail($sformatf("FULLNESS reads %h after word 5000", fullness));
    endtask
  
 +  // Send word_b in cycle offset of an evaluate write's transfer, counted from
@@ -242,7 +242,7 @@ index 36e56cd..fcf02bf 100644
    task automatic test_tables();
      logic [7:0][31:0] thresholds;
      logic [7:0][31:0] segments;
-@@ -1915,6 +2041,9 @@ module granville_trq_tb;
+@@ -1977,6 +2103,9 @@ module granville_trq_tb;
      check_counters();
      check_idle_status();
      note("weights 64 and 128 and the lambda extremes checked");
@@ -252,7 +252,7 @@ index 36e56cd..fcf02bf 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -2019,6 +2148,13 @@ module granville_trq_tb;
+@@ -2081,6 +2210,13 @@ module granville_trq_tb;
      // Writes to read-only registers
      foreach (read_only_addresses[i]) reg_write(read_only_addresses[i], random32());
      reg_expect(A_ID, ID_VALUE);
@@ -266,7 +266,7 @@ index 36e56cd..fcf02bf 100644
      check_counters();
      check_idle_status();
  
-@@ -2077,7 +2213,7 @@ module granville_trq_tb;
+@@ -2139,7 +2275,7 @@ module granville_trq_tb;
      // synchronizers and must leave the bridge out of reset
      scan_mode = 1'b1;
      repeat (4) @(posedge clk);
@@ -275,7 +275,7 @@ index 36e56cd..fcf02bf 100644
      reg_expect(A_ERRORS, 32'd0);
      scan_mode = 1'b0;
      repeat (4) @(posedge clk);
-@@ -2169,6 +2305,52 @@ module granville_trq_tb;
+@@ -2231,6 +2367,52 @@ module granville_trq_tb;
      m_weights[3] = after[7:0];
    endtask
  
@@ -328,7 +328,7 @@ index 36e56cd..fcf02bf 100644
    task automatic test_core_reset();
      logic [31:0] data;
      logic error;
-@@ -2228,6 +2410,13 @@ module granville_trq_tb;
+@@ -2290,6 +2472,13 @@ module granville_trq_tb;
      end
      note("rst_n in each apb_clk cycle of a transfer checked");
  
@@ -342,7 +342,7 @@ index 36e56cd..fcf02bf 100644
      // Set every register away from its reset value
      for (int i = 1; i < 8; i++) reg_write(A_THRESHOLD + 12'(4 * (i - 1)), 32'(i * 5000));
      for (int i = 0; i < 8; i++) reg_write(A_SEGMENT + 12'(4 * i), {16'd100, 16'(500 + 100 * i)});
-@@ -2644,6 +2833,99 @@ module granville_trq_tb;
+@@ -2706,6 +2895,99 @@ module granville_trq_tb;
      compare_file = 0;
      check_counters();
      if (model_mismatches > 0) fail($sformatf("replay: %0d groups where the testbench model and the vectors disagree", model_mismatches));
@@ -442,7 +442,7 @@ index 36e56cd..fcf02bf 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -2768,6 +3050,8 @@ module granville_trq_tb;
+@@ -2830,6 +3112,8 @@ module granville_trq_tb;
      ram_samples_seen = 0;
      rams_enabled_seen = 0;
      command_pending = 0;
@@ -451,7 +451,7 @@ index 36e56cd..fcf02bf 100644
      command_unsettled = 0;
      command_ram_cycles = 0;
      apb_fall_edges = 0;
-@@ -2895,6 +3179,9 @@ module granville_trq_tb;
+@@ -2957,6 +3241,9 @@ module granville_trq_tb;
      if (probes) begin
        note($sformatf("probes: %0d idle cycles, %0d cycles with no group held, %0d rate-table commands and %0d admission samples checked",
                       idle_cycles_checked, no_group_cycles_checked, commands_checked, trq_probe_pkg::admission_samples));

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 4cf1322..fcfa7c6 100644
+index 4cf1322..da11bd7 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,5 +1,6 @@
@@ -46,7 +46,7 @@ index 4cf1322..fcfa7c6 100644
  
 +# Evaluate command cases from release 1.2
 +
-+EVALUATE_SEED = 20261225
++EVALUATE_SEED = SEED + 1
 +EVALUATE_COUNT = 12
 +EVALUATE_CYCLE = 40
 +

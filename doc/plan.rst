@@ -216,6 +216,21 @@ to the lower predecessor state. Every sum saturates at ``M``. After position 0
 the lowest cost wins, with a tie to the lower state, and the traceback gives
 each position's magnitude.
 
+A final cost never comes near ``M``. A magnitude never exceeds 1,639, so a
+rate is at most 4,095 + 336 = 4,431. The candidates ``down`` and ``up`` are
+the two reconstruction levels on either side of ``a``, within 37 x 2^(qt / 6)
+of it, so with ``lambda_inv`` at 65,535 their distortion is at most
+37^2 x 65,535 / 4,096 = 21,903 (the largest reached is 20,735). The two have
+opposite parity, so from every state each parity offers a metric of at most
+21,903 + 4,431 = 26,334. Every state can be reached from state 0 within two
+positions, so every final state has a path whose cost is at most
+16 x 26,334 = 421,344, about ``M`` / 637. Saturation therefore acts only on
+the start costs of states 1 to 3 and inside the branch metrics, where the
+distortion of zero for a large ``a`` can exceed ``M``. No input at the ports
+can saturate a final cost, and the model checks this bound at full-scale
+levels, the largest ``lambda_inv`` and the largest rate entries at every
+``qt`` (model/test_model.py).
+
 An output level carries the sign of ``c``, and a zero ``c`` counts as
 positive. The group's estimated bits are the sum of the unsaturated ``R``,
 escape term included, of each chosen level from the state in which it was
@@ -329,8 +344,8 @@ is the sustained rate. A larger ``ADMIT`` lets the input RAMs absorb long
 bursts, and the latency limit then holds only for groups that find their
 engine free.
 
-Two states of the admission and dispatch logic are never reached at
-``ENGINES`` = 2, so no test can show what the logic does in them:
+Three cases of the admission, dispatch and output logic never arise
+at ``ENGINES`` = 2, so no test can show what the logic does in them:
 
 - The input never waits for beat 2 of a group while no admission slot is
   held. A header enters the slot count two cycles after its transfer, which
@@ -342,8 +357,13 @@ Two states of the admission and dispatch logic are never reached at
   goes to engine k mod 2 and its result to bank k mod 2, so engine e only
   ever writes bank e. The path by which an engine writes the other bank
   serves ``ENGINES`` = 1 and 3.
+- Two results never reach the output within one cycle of each other. The
+  input never dispatches groups in consecutive cycles and every engine has
+  the same latency from start to result, so the staged result of one engine
+  is written to its bank, which takes at most two cycles, before the other
+  engine stages its next result. The bench runs see three cycles at least.
 
-The testbench asserts both in every run on the RTL
+The testbench asserts all three in every run on the RTL
 (scripts/check_rtl_probes.sh), and a proof from reset over every input
 sequence covers the second (formal/bank_order.sby, ``make prove-bank-order``).
 
@@ -455,9 +475,10 @@ of its result's beat 2. In a cycle in which the block holds no group,
 ``rst_n`` has been high for more than 16 ``clk`` cycles and no beat or
 fullness word has been transferred in the last 16, every coarse gate's
 enable is low, except that the registers' gate may be open until 16 cycles
-after ``apb_psel`` was last high, and from release 1.2 on rate control's gate
-is open in cycles e + 2 to e + 6 after an evaluate command performed in
-cycle e. While the block holds no group, only a
+after ``apb_psel`` was last high. From release 1.2 on, an evaluate command
+performed in cycle e also opens rate control's gate in cycles e + 2 to
+e + 6, so two gates are open during that transfer; the bench allows it
+until 16 cycles after the transfer ends. While the block holds no group, only a
 rate-table command enables a RAM: a performed command enables its engine's
 rate RAM in exactly one cycle before its APB transfer ends, and a refused one
 enables none.

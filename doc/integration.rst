@@ -489,24 +489,62 @@ With ``scan_en`` free, OpenSTA also times the ``D`` input of each register
 and the enable of each gate at the shift period. These functional paths set
 the worst slacks below. The chain links and ``scan_en`` are listed apart.
 
-=================  =======  ======  ==========  ==========  =========  =========
-Corner             Setup    Hold    Link setup  Link hold   scan_en    scan_en
-                                                            setup      hold
-=================  =======  ======  ==========  ==========  =========  =========
-SS, 0.63 V, 100 C  +7.70    +8.73   +5,660.66   +15.52      +3,879.40  +43.54
-FF, 0.77 V, 0 C    +683.65  +2.13   +5,800.74   +3.67       +4,602.04  +16.40
-=================  =======  ======  ==========  ==========  =========  =========
+=======  =================  =======  ======  ==========  ==========  =========  =========
+Release  Corner             Setup    Hold    Link setup  Link hold   scan_en    scan_en
+                                                                     setup      hold
+=======  =================  =======  ======  ==========  ==========  =========  =========
+1.1      SS, 0.63 V, 100 C  +45.76   +21.49  +5,614.94   +21.49      +3,285.40  +62.03
+1.1      FF, 0.77 V, 0 C    +683.51  +8.05   +5,796.23   +9.48       +4,265.83  +27.43
+1.2      SS, 0.63 V, 100 C  R12SS
+1.2      FF, 0.77 V, 0 C    R12FF
+=======  =================  =======  ======  ==========  ==========  =========  =========
 
-Slacks are the worst in ps, measured in OpenSTA on the final netlist and SPEF
-of run r16 (release 1.0) with the shift constraints of release 1.1, which
-leave no endpoint unconstrained (runs/r16_shift_timing_at_chip.rst). The
-worst setup path at SS is the 1,250 ps bound between the clocks in the APB
-bridge, with the same slack as in the functional mode.
-The table was not measured again on release 1.1. On run r21's views the
-hand-off's read-back of the shift SDC at SS times all 10,272 chain links
-with no endpoint unconstrained, worst link setup +5,614.94 ps and hold
-+21.49 ps, and the sign-off command's shift mode reads setup +45.8 ps at
-SS and hold +8.05 ps at FF.
+Slacks are the worst in ps, measured by ``make shift-timing``
+(scripts/report_shift_timing.tcl) in OpenSTA on the hand-off netlist, SPEF
+and shift SDC of run r21 (release 1.1) and run r23 (release 1.2), one
+session per corner. Every endpoint is constrained, and the link columns
+take the worst of every ``SI`` pin and ``scan_out`` port (10,272 chain
+ends in release 1.1). The paths behind the worst figures were not listed.
+Release 1.0's table, measured on run r16 (runs/r16_shift_timing_at_chip.rst),
+read setup +7.70 ps and hold +8.73 ps at SS and hold +2.13 ps at FF.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the evaluate command (``CTRL`` bit 16) and the ``ID``
+revision (bits 7:4, so ``ID`` reads 0x4754_5212), as the interface
+specification gives them (section Evaluate command). Software that never
+sets the bit sees release 1.1's block apart from the ``ID`` read, so read
+the revision before you use the command. Ports, pins, outline, bumps,
+constraints and port budgets are release 1.1's, and every cell of release
+1.1 keeps its place: release 1.2 is an ECO of release 1.1's routed
+database (flow/eco_function.tcl), checked against release 1.1's final
+database by the sign-off command's frozen check.
+
+The ECO adds 51 cells in free sites, where fill stood, and routes only the
+nets that it changes, with every other net held:
+
+=================================  =====  ====================================
+Function                           Cells  Masters
+=================================  =====  ====================================
+address decode (bits 9:1 zero)     2      OR5x1, OR4x1
+evaluate strobe, next value        3      AND4x1, NOR3x1, AND2x2
+evaluate strobe register           1      SDFHx1_ASAP7_75t_L (``u_regs.evaluate_q``)
+evaluate, true polarity            1      INVx1
+``ID`` revision in read bit 4      4      INVx1, OR4x1, NOR2x1, OR2x2
+compare word select                35     32 AO22x1, INVx2, two BUFx4
+segment pick's gate enable         1      OR2x2
+compare stage's valid              3      NOR2x1, AND3x1, OR2x2
+rate control's coarse gate enable  1      OR2x2
+=================================  =====  ====================================
+
+The strobe register sits on the ungated ``clk`` leaf of its nearest
+ungated register, and is stitched into chain 3 ahead of
+``u_regs.gate_enable_q``, so chain 3 has 680 flip-flops in release 1.2
+and the block 10,257 scan flip-flops. The other chains are unchanged.
+build/granville_trq_eco/6_scan_chains.txt gives release 1.2's order, and
+build/granville_trq_eco/8_function_cells.txt every cell, pin and place
+that the ECO changed.
 
 Hand-off views
 --------------

@@ -180,7 +180,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
 
 # Load the segment pick on a command too
 # select_q sits behind a clock gate of its own whose enable is the port
-# register's valid; its enable becomes valid | evaluate.
+# register's valid outside reset (valid & ~rst, since select_q is loaded in
+# the else branch of the reset); the enable becomes that | evaluate & ~rst.
 set select_clock [pin_net [bit_name u_rate_control.select_q 0] CLK]
 set gate ""
 while {$gate eq ""} {
@@ -200,7 +201,8 @@ while {$gate eq ""} {
   }
 }
 set gate_enable [[$gate findITerm ENA] getNet]
-set gate_enable_new [add_cell OR2x2_ASAP7_75t_R eco_select_enable Y [list A $gate_enable B $evaluate]]
+set select_command [add_cell NOR2x1_ASAP7_75t_R eco_select_command Y [list A $evaluate_n B $core_reset]]
+set gate_enable_new [add_cell OR2x2_ASAP7_75t_R eco_select_enable Y [list A $gate_enable B $select_command]]
 move_pin [$gate findITerm ENA] $gate_enable_new
 
 # Start the compare stage's valid on a command
@@ -423,7 +425,10 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-if {[catch {detailed_route -output_drc $report_dir/eco_function_drc.rpt -verbose 1} message]} {
+# Stop the route after 16 iterations: in run r23 the router reached its two
+# last markers by the 16th and kept them to the 64th, 15 minutes later. The
+# checker passes that follow take up what it leaves.
+if {[catch {detailed_route -output_drc $report_dir/eco_function_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
   stop "eco_function: detailed route of the changed nets failed: $message"
 }
 eco_release_nets $held

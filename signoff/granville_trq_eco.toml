@@ -72,19 +72,18 @@ files = ["build/granville_trq_eco/src/tb/trq_ref_pkg.sv", "build/granville_trq_e
 plusargs = ["+test=idle +probes", "+test=tables +probes"]
 
 # Release 1.2 is an ECO of release 1.1's final database. Fill is taken out
-# where new cells go and put back around them, so its cells differ.
+# where new cells go and put back around them; the frozen check counts no
+# fill cell, so it needs no exception.
 [frozen]
 start = "build/granville_trq/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed to free sites for the ECO's cells and placed again around them; no other cell of release 1.1 is left unused by the change"
 
-# ECO bounds from the netlist change's own list (eco/expected.toml): 51
-# cells and 139 routed nets, with up to 40 hold and slew cells of the timing
+# ECO bounds from the netlist change's own list (eco/expected.toml): 52
+# cells and 140 routed nets, with up to 40 hold and slew cells of the timing
 # ECO and 60 nets of its repair and the checker passes
 [[goal]]
 figure = "cells_added"
-max = 91
+max = 92
 
 [[goal]]
 figure = "nets_rerouted"

@@ -27,6 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run) | `make signoff NUM_THREADS=8` on main |
+| 1.2 | release 1.1's | TBD_STATE | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -36,6 +37,20 @@ two of scan chain 14, and the block's origin stays on the chip's 50 um bump
 grid, where 12 VDD and 15 VSS sites fall on the smaller die
 (doc/integration.rst). The synthesized netlist is release 1.0's, bit for
 bit: the RTL has not changed.
+
+Release 1.2 adds one command, `CTRL.evaluate`, which evaluates the last
+fullness word again against the lambda table as it stands, and a revision
+in `ID` bits 7:4 (doc/interface.rst, section Evaluate command). It is an
+ECO of release 1.1's routed database: main's RTL and flow stay release
+1.1's, the RTL, model and bench changes are patches in eco/ that make
+applies to a copy in build/granville_trq_eco/src, and a scripted stage
+(flow/eco_function.tcl) adds 51 cells in free sites and routes only the
+nets that it changes. No cell of release 1.1 moves, and the pins and
+outline are release 1.1's.
+
+## Release 1.2: what is closed and what is open
+
+TBD_R12
 
 ## Release 1.1: what is closed and what is open
 
@@ -116,10 +131,19 @@ Open, or done otherwise than the plan said:
   its ECO left markers open.
 - With `--release` the mutant bars count the design's own bench alone: 27
   of 30 and 19 of 20 in control logic (bars 85% and 70%), as in release
-  1.0. The survivors are in the APB bridge's `access_active`, the input's
-  `input_empty`, the output's `bank_write_row` and engine 1's
-  `ram_enable` (runs/r21_clean_run_eco_fix.rst). The bench is part of the
-  lock, and no test was added for them.
+  1.0, before and after this release's bench work. The four survivors
+  cannot be caught at the ports: the APB bridge's `access_active` and
+  engine 1's `ram_enable` held at 1 only keep a clock gate open or a RAM
+  enabled in idle cycles, which the clock-gate and RAM probes of the
+  sign-off configuration's extra bench catch (`test=idle +probes`), but
+  the release bar does not count that bench; the input's `input_empty` and
+  the output's `bank_write_row` differ only in states that the design
+  never reaches (the input never waits for beat 2 without an admission
+  slot, and two results never reach the output within one cycle), which
+  the bench's RTL-probe runs now assert in every test
+  (tb/trq_rtl_probes.sv). A second draw (`--seed 2`) showed a fifth,
+  catchable survivor, a missing cancel at rate control's offset stage;
+  `test=tables` now sweeps one word across a table write and catches it.
 - The port registers were not moved to a leaf of their own; every one is
   within 18.7 ps of its clock's reference at SS and 13.8 ps at FF
   (`make port-registers`), and release 1.0's case of 60.4 ps at FF does

@@ -294,7 +294,7 @@ release 1.1's text that the same cases showed.
        the change (81,697 against 81,292 cells for one added register), so
        cell and net goals cannot come from a synthesis.
      - moderate
-     - The expectation comes from the netlist change's own list (51 cells,
+     - The expectation comes from the netlist change's own list (52 cells,
        one of them a flip-flop) with allowances for the timing ECO's cells
        and the checker's reroutes (eco/expected.toml); the synthesis of the
        patched RTL checks the flip-flop count alone (10,266 to 10,267).

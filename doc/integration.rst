@@ -521,7 +521,7 @@ constraints and port budgets are release 1.1's, and every cell of release
 database (flow/eco_function.tcl), checked against release 1.1's final
 database by the sign-off command's frozen check.
 
-The ECO adds 51 cells in free sites, where fill stood, and routes only the
+The ECO adds 52 cells in free sites, where fill stood, and routes only the
 nets that it changes, with every other net held:
 
 =================================  =====  ====================================
@@ -533,7 +533,7 @@ evaluate strobe register           1      SDFHx1_ASAP7_75t_L (``u_regs.evaluate_
 evaluate, true polarity            1      INVx1
 ``ID`` revision in read bit 4      4      INVx1, OR4x1, NOR2x1, OR2x2
 compare word select                35     32 AO22x1, INVx2, two BUFx4
-segment pick's gate enable         1      OR2x2
+segment pick's gate enable         2      NOR2x1, OR2x2
 compare stage's valid              3      NOR2x1, AND3x1, OR2x2
 rate control's coarse gate enable  1      OR2x2
 =================================  =====  ====================================

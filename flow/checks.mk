@@ -7,6 +7,7 @@ SCAN_CHAIN_LIST ?= $(OUT_DIR)/6_scan_chains.txt
 CHECK_THREADS ?= 4
 CHECK_DESIGN ?= design.json
 CHECK_ROOT ?= build/checks
+CHECK_BENCH_DIR ?= tb
 CHECK_OPENROAD := openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_ENV := FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_SPEF=$(FINAL_SPEF) \
   SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(or $(PYTHON),python3)
@@ -39,7 +40,7 @@ check-clock-tree:
 	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/clock_tree scripts/check_clock_tree.sh
 
 check-power:
-	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/power scripts/check_power.sh
+	$(CHECK_ENV) CHECK_OUT_DIR=$(CHECK_ROOT)/power CHECK_BENCH_DIR=$(CHECK_BENCH_DIR) scripts/check_power.sh
 
 # Clock insertion delay of the final block, a session per corner. It reports
 # figures and judges none, so it stays out of own-checks.

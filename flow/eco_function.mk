@@ -125,7 +125,7 @@ ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 .PHONY: signoff-eco own-checks-eco
 own-checks-eco:
 	@failed=""; \
-	$(MAKE) --no-print-directory own-checks OUT_DIR=$(ECO_OUT) CHECK_DESIGN=eco/design.json CHECK_ROOT=build/checks_eco || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks OUT_DIR=$(ECO_OUT) CHECK_DESIGN=eco/design.json CHECK_ROOT=build/checks_eco CHECK_BENCH_DIR=$(ECO_SRC)/tb || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory check-eco-counts || failed="$$failed check-eco-counts"; \
 	scripts/check_rtl_probes.sh eco/design.json build/checks_eco/rtl_probes || failed="$$failed check-rtl-probes"; \
 	if [ -n "$$failed" ]; then echo "own checks on release 1.2 failed:$$failed"; exit 1; fi

@@ -135,4 +135,36 @@ Finish
 Release 1.1's final database has 90,569 cells: the difference is the 51
 cells of the change and the timing ECO's buffer.
 
-TBD_SIGNOFF
+Sign-off: the fault
+-------------------
+
+``signoff run signoff/granville_trq_eco.toml --record`` on r23's final
+database ended with SIGNOFF FAIL, 25 checks passed::
+
+    FAIL  frozen       5 of 6 items passed, 319 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    FAIL  equiv        5 of 6 items passed, 459 s
+            fail registers: 8 of 10267 registers' next states differ from the synthesised netlist: u_rate_control.select_q[0], u_rate_control.select_q[1], u_rate_control.select_q[2], u_rate_control.select_q[3], u_rate_control.select_q[4] and 3 more
+    PASS  gatesim      22 of 22 items passed, 679 s
+    FAIL  rtl          5 of 6 items passed, 705 s
+    SIGNOFF FAIL granville_trq_eco (not signed off): 25 passed; failed: equiv, rtl, frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The segment pick ``select_q`` is loaded in the else branch of the compare
+stage's reset, so its clock gate's enable in release 1.1 is
+``port_fullness_valid_q & ~rst`` (a NOR2 of the valid's inverse and the
+reset), not the valid alone, and the patched RTL's enable is
+``compare_load & ~rst``. The netlist change ORed ``evaluate`` into the old
+enable, which differs when ``evaluate`` and ``rst`` are both high. Every
+other register of the 10,267 matched, and the bench on the ECO's netlist
+(gatesim, 22 of 22) passed, because no test raises the reset in the cycle
+after a command's write. The fix ORs ``evaluate & ~rst`` (a new NOR2 of the
+strobe register's inverted output and the reset), so the change has 52
+cells (commit d2e8b38), and release 1.2 was built again as run r24.
+
+The frozen check counts no fill cell, so an exception for fill matched
+nothing and failed; it was removed. Every other check passed on r23's
+database, among them routing (0 router markers), drc, lvs, slack (setup
++8.1 ps at SS, hold +8.07 ps at FF), goals (52 cells added, 172 nets
+rerouted, 0 cells moved, removed or resized) and gatesim. Of the own
+checks, the power check failed because it built release 1.1's bench, which
+reads the old ``ID``; it now takes the patched bench for release 1.2.

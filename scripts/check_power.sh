@@ -16,7 +16,8 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "$FINAL_DB" tb/granville_trq_tb.sv tb/trq_ref_pkg.sv; do
+bench_dir=${CHECK_BENCH_DIR:-tb}
+for file in "$netlist" "$FINAL_DB" "$bench_dir/granville_trq_tb.sv" "$bench_dir/trq_ref_pkg.sv"; do
   [[ -r $file ]] || fail "$file not found"
 done
 [[ $FINAL_SPEF == placement || -r $FINAL_SPEF ]] || fail "$FINAL_SPEF not found"
@@ -39,7 +40,7 @@ if ! verilator --binary --timing -fno-gate -j "$threads" --top-module trq_power_
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ZERODLY --trace --trace-underscore \
     --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     --Mdir "$out_dir/obj" -o trq_power_tb scripts/power_trace.vlt "$out_dir/cells.v" sim/fakeram7_64x256.sv \
-    "$netlist" tb/trq_ref_pkg.sv tb/granville_trq_tb.sv scripts/power_tb.sv > "$out_dir/build.log" 2>&1; then
+    "$netlist" "$bench_dir/trq_ref_pkg.sv" "$bench_dir/granville_trq_tb.sv" scripts/power_tb.sv > "$out_dir/build.log" 2>&1; then
   tail -20 "$out_dir/build.log"
   fail "verilator could not build the testbench"
 fi

@@ -44,7 +44,7 @@ in `ID` bits 7:4 (doc/interface.rst, section Evaluate command). It is an
 ECO of release 1.1's routed database: main's RTL and flow stay release
 1.1's, the RTL, model and bench changes are patches in eco/ that make
 applies to a copy in build/granville_trq_eco/src, and a scripted stage
-(flow/eco_function.tcl) adds 51 cells in free sites and routes only the
+(flow/eco_function.tcl) adds 52 cells in free sites and routes only the
 nets that it changes. No cell of release 1.1 moves, and the pins and
 outline are release 1.1's.
 

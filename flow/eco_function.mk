@@ -37,6 +37,9 @@ ECO_SCAN_CHAINS ?= $(RELEASE_OUT)/6_scan_chains.txt
 .PHONY: eco-function
 eco-function: $(ECO_OUT)/8_route.odb
 
+# The tree stage writes the chain list beside its database
+$(ECO_SCAN_CHAINS): $(RELEASE_OUT)/6_cts.odb ;
+
 $(ECO_OUT)/8_route.odb: $(ECO_START) $(ECO_SCAN_CHAINS) $(COMMON) flow/corners.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_function.tcl
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	@echo "release 1.2 netlist change"

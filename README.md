@@ -50,7 +50,65 @@ outline are release 1.1's.
 
 ## Release 1.2: what is closed and what is open
 
-TBD_R12
+Release 1.2's figures are those of run r24's final database
+(runs/r24_release_1_2.rst). Run r24 builds release 1.2 on run r21's
+release 1.1 build: a clone of main at commit d2e8b38 with a build folder
+holding r21's build/granville_trq (every release 1.1 stage stamp matched,
+so only the ECO's targets ran), `make eco-synth eco-finish NUM_THREADS=8`,
+then `signoff run signoff/granville_trq_eco.toml --record` and `make
+own-checks-eco`. {R24_VERDICT}
+
+Done on main, each in a commit of its own with its run record:
+
+- The specification of the command and the revision (doc/interface.rst,
+  section Evaluate command), reviewed with only the requirements and the
+  changed specification by working cases through it in simulation
+  (doc/design_review.rst, C1 to C8): a table write can never meet the
+  command, because the bridge performs two accesses at least 55 `clk`
+  cycles apart; the command opens rate control's clock gate in cycles
+  e + 2 to e + 6; and a release 1.1 statement about the first APB transfer
+  after a core reset was wrong.
+- The RTL change as eco/rtl.patch, the model and case generator as
+  eco/model.patch (the cases in tests/cases/evaluate), and the bench as
+  eco/bench.patch, whose only change to a release 1.1 test is the `ID`
+  value (B3). The new tests sit in the existing runs: a sweep of a
+  fullness word across the command's transfer in `test=tables`, twelve
+  table rewrites followed by the command with the next group's levels
+  checked in `test=replay`, the command during a core reset in
+  `test=core_reset`, and the revision in `test=errors`. Each failed once on
+  a planted fault.
+- The netlist change as a scripted stage (flow/eco_function.tcl) that finds
+  every object by query: 52 cells, one of them the scan flip-flop
+  `u_regs.evaluate_q` on its neighbour's `clk` leaf and stitched into
+  chain 3 (680 flip-flops), with 140 nets routed and every other net held.
+  Its counts were written down before the run (eco/expected.toml) and are
+  checked after it (scripts/check_eco_counts.py, B5).
+- The timing ECO of release 1.1 with every start cell kept on its site
+  (flow/eco_function_timing.tcl, B4), and the checker passes and the ECO
+  fix on the union of its changed nets and the netlist change's (B2). The
+  checker checks 5 um tiles along the changed nets' wires, since release
+  1.1's boxes over their pins merged over half the core and the checker's
+  session was killed at 33.6 GB (run r23); in r24 it stayed under
+  {R24_CHECK_GB} GB.
+- The ECO's sign-off configuration (signoff/granville_trq_eco.toml), which
+  includes the locked limits, with a `[frozen]` table against release
+  1.1's final database (ports, pins, pin order, outline, placement) and
+  goals on the cells added and nets rerouted.
+
+Open, or done otherwise than the plan said:
+
+- Release 1.2 was not built by one `make signoff-eco` from a clean
+  checkout. Run r24 took release 1.1's stages from run r21's build, and
+  `make signoff-eco`'s first half, `make signoff` for release 1.1, was
+  not run at main's commit. The clean start r22 repeated r21's tree stage
+  exactly and was stopped at global route to leave the machine's memory
+  to the ECO (runs/r22_clean_start_stopped.rst); the whole of `make
+  signoff-eco` would take about 7.5 hours on this machine.
+- Run r23, the first build of release 1.2, failed equivalence: the
+  segment pick's clock-gate enable left out the reset (runs/r23_release_1_2_eco.rst).
+  The bench on r23's netlist passed, because no test raises the core reset
+  in the cycle after a command's write.
+{R24_OPEN}
 
 ## Release 1.1: what is closed and what is open
 
@@ -278,6 +336,10 @@ and the floorplan check (scripts/check_floorplan.tcl).
 | `make cts grt route eco eco-fix finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, the ECO fix of any router's checker markers that the ECO leaves open (flow/eco_fix.tcl), and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
 | `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
+| `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench) |
+| `make eco-src` | release 1.1's RTL, model and bench copied to build/granville_trq_eco/src with eco/'s patches applied |
+| `make handoff-eco` | release 1.2's hand-off views in build/granville_trq_eco/handoff, each read back, and its LEF's pins compared with release 1.1's (scripts/lef_pins_equal.py) |
+| `make shift-timing` | scan shift timing of a release's hand-off views at SS and FF (`SHIFT_TIMING_FROM`, default release 1.2's folder) |
 | `make handoff` | the hand-off views in `build/granville_trq/handoff/` (release 1.1 on main, 1.0 at commit 2e28a16), each read back once; the LEF's pins are compared with release 1.0's (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |
 | `make port-registers` | each port group's registers' mid clock arrival against the pin that the port budgets count from, at SS and FF, a session for each (a report, not a check) |

@@ -86,7 +86,7 @@ $(ECO_OUT)/8_eco_passes.txt: $(ECO_OUT)/8_eco.odb flow/eco_drc.tcl flow/eco_func
 	cp $(ECO_OUT)/8_eco_drc_status.txt $@
 
 ECO_FUNCTION_FIX_DIR := $(ECO_OUT)/eco_fix
-$(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl
+$(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl flow/eco_function_last.tcl
 	@rm -rf $(ECO_FUNCTION_FIX_DIR) $@
 	@if [ "$$(cat $(ECO_OUT)/8_eco_passes.txt)" != open ]; then \
 	  echo "ECO fix: no marker left open by the ECO"; \
@@ -105,8 +105,22 @@ $(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl
 	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_fix_pass$$pass.log; \
 	  [ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
 	done; \
+	if [ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = open ]; then \
+	  $(MAKE) --no-print-directory eco-last ECO_LAST_REPORT=$(ECO_FUNCTION_FIX_DIR)/reports/eco_fix_check_pass$$pass.rpt || exit 1; \
+	fi; \
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.odb $@
+
+# Both nets of each marker that the ECO fix leaves open, routed in its
+# folder after its last pass (flow/eco_function_last.tcl)
+.PHONY: eco-last
+eco-last:
+	OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS_SCRIPT=flow/eco_function_last.tcl \
+	  ECO_LAST_REPORT=$(ECO_LAST_REPORT) /usr/bin/time -f "eco_last %e s %M kB" \
+	  $(ECO_OPENROAD) flow/eco_function_pass.tcl > $(ECO_OUT)/logs/8_eco_last.log 2>&1 \
+	  || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_last.log; exit 1; }
+	@grep -E '^eco' $(ECO_OUT)/logs/8_eco_last.log
+	@[ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = clean ] || { echo "eco_last: markers left open"; exit 1; }
 
 # Final database, views and GDS as in release 1.1
 $(ECO_OUT)/final.gds: $(ECO_OUT)/8_eco_fix.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py

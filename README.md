@@ -267,9 +267,17 @@ check lets the synthesized netlist hold 1.5 times that.
   leave; the passes themselves were not changed.
 - The checker's session in r21's ECO passes peaked at 45.5 GB on a
   machine of 47 GB without swap, because the boxes around the changed
-  nets covered most of the core (r20: 20.1 GB). A run whose ECO spreads
-  its cells wider could run out of memory there; the boxes were not
-  split.
+  nets covered most of the core (r20: 20.1 GB). Release 1.2's passes
+  check 5 um tiles along the changed nets' wires instead and stayed under
+  4 GB; release 1.1's flow keeps its boxes, since its scripts stay as
+  they were signed off.
+- Release 1.1's final netlist holds 186 TIELOx1 cells whose outputs
+  reach no pin (found by the ECO's count of cells driving nothing, which
+  counts them apart). Where they come from was not looked into.
+- The router's checker finds 80 to 120 markers in the tiles around release
+  1.2's changed nets, most of them among held nets, where the sign-off
+  command's fresh check of the whole layout finds none; the passes act
+  only on markers that touch a changed net's shapes.
 - Release 1.0's own clock-tree check, run on its final database with the
   shift constraints of release 1.0, finds 9,726 gated registers without a
   rising clock arrival in shift mode and fails there (run r18); the cause

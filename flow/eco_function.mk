@@ -111,16 +111,23 @@ $(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl flow/eco_
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.odb $@
 
-# Both nets of each marker that the ECO fix leaves open, routed in its
-# folder after its last pass (flow/eco_function_last.tcl)
+# Every net of each marker that the ECO fix leaves open, routed in its
+# folder after its last pass (flow/eco_function_last.tcl), in rounds of a
+# session each that take in the nets of any new marker on the routed nets
+ECO_LAST_ROUNDS ?= 4
 .PHONY: eco-last
 eco-last:
-	OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS_SCRIPT=flow/eco_function_last.tcl \
-	  ECO_LAST_REPORT=$(ECO_LAST_REPORT) /usr/bin/time -f "eco_last %e s %M kB" \
-	  $(ECO_OPENROAD) flow/eco_function_pass.tcl > $(ECO_OUT)/logs/8_eco_last.log 2>&1 \
-	  || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_last.log; exit 1; }
-	@grep -E '^eco' $(ECO_OUT)/logs/8_eco_last.log
-	@[ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = clean ] || { echo "eco_last: markers left open"; exit 1; }
+	@report=$(ECO_LAST_REPORT); \
+	for round in $$(seq 1 $(ECO_LAST_ROUNDS)); do \
+	  OUT_DIR=$(ECO_FUNCTION_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS_SCRIPT=flow/eco_function_last.tcl \
+	    ECO_LAST_ROUND=$$round ECO_LAST_REPORT=$$report /usr/bin/time -f "eco_last round $$round %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_function_pass.tcl > $(ECO_OUT)/logs/8_eco_last_round$$round.log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $(ECO_OUT)/logs/8_eco_last_round$$round.log; exit 1; }; \
+	  grep -E '^eco' $(ECO_OUT)/logs/8_eco_last_round$$round.log; \
+	  [ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = clean ] && break; \
+	  report=$(ECO_FUNCTION_FIX_DIR)/reports/eco_last_check_round$$round.rpt; \
+	done; \
+	[ "$$(cat $(ECO_FUNCTION_FIX_DIR)/8_eco_drc_status.txt)" = clean ] || { echo "eco_last: markers left open"; exit 1; }
 
 # Final database, views and GDS as in release 1.1
 $(ECO_OUT)/final.gds: $(ECO_OUT)/8_eco_fix.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py

@@ -1,18 +1,23 @@
-# Granville-TRQ release 1.2: both nets of each marker the ECO fix left open
+# Granville-TRQ release 1.2: every net of each marker the ECO fix left open
 #
 # The ECO fix routes only the net of fewer pins of a marker that is not a
 # short, and in run r24 it routed the 2-pin net _064818_ three times around
 # the same corner-spacing marker with the 11-pin _064808_. Here every signal
-# net of each marker left in the fix's last check is routed again, with
-# every other net held and a 50 nm obstruction on the marker, and the
-# routed nets are checked again. Runs in the ECO fix's folder, through
+# net of each open marker is routed again, together with the nets of the
+# rounds before, with every other net held and a 50 nm obstruction on each
+# marker, and the routed nets are checked again. The router keeps the
+# corner rule between nets that it routes together, but not against held
+# nets, so the set grows until no marker touches it. Each round is a
+# session of its own (ECO_LAST_ROUND), in the ECO fix's folder, through
 # flow/eco_function_pass.tcl. Writes 8_eco_drc_status.txt: clean or open.
 source flow/corners.tcl
 source flow/eco_swap.tcl
 source flow/eco_route.tcl
 
 set status_file $out_dir/8_eco_drc_status.txt
+set round $::env(ECO_LAST_ROUND)
 set report $::env(ECO_LAST_REPORT)
+set routed_file $out_dir/8_eco_last_routed.txt
 load_routing_stage $out_dir/8_eco.odb
 set block [ord::get_db_block]
 
@@ -24,7 +29,7 @@ proc write_status {status} {
 
 # Read the open markers' nets and boxes from the fix's last check
 set checked [dict create]
-set file [open $out_dir/8_eco_fix_routed.txt]
+set file [open [expr {$round == 1 ? "$out_dir/8_eco_fix_routed.txt" : $routed_file}]]
 foreach name [split [string trim [read $file]] "\n"] {
   dict set checked $name 1
 }
@@ -62,6 +67,11 @@ foreach chunk [lrange [split [string map [list "violation type:" \x01] $text] \x
 if {[dict size $to_route] == 0} {
   stop "eco_last: no open marker on a checked net in $report"
 }
+if {$round > 1} {
+  dict for {name value} $checked {
+    dict set to_route $name [$block findNet $name]
+  }
+}
 
 # Route the marked nets alone around their markers
 set wire_sizes [eco_wire_sizes]
@@ -91,7 +101,7 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-if {[catch {detailed_route -output_drc $report_dir/eco_last_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $report_dir/eco_last_drc_round$round.rpt -verbose 1} message]} {
   stop "eco_last: detailed route of the marked nets failed: $message"
 }
 foreach obstruction $obstructions {
@@ -106,16 +116,21 @@ foreach flavor {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 save_stage 8_eco
+set file [open $routed_file w]
+foreach name [lsort [dict keys $to_route]] {
+  puts $file $name
+}
+close $file
 
 # Check the routed nets again
-set marked [eco_check_drc_saved $to_route $report_dir/eco_last_check.rpt]
+set marked [eco_check_drc_saved $to_route $report_dir/eco_last_check_round$round.rpt]
 eco_extract_and_report eco_last
-puts [format "eco_last: %d nets routed again; setup %.1f ps at SS, hold %.1f ps at FF" \
-  [dict size $to_route] [sta::worst_slack -scene ss -max] [sta::worst_slack -scene ff -min]]
+puts [format "eco_last: round %d, %d nets routed again; setup %.1f ps at SS, hold %.1f ps at FF" \
+  $round [dict size $to_route] [sta::worst_slack -scene ss -max] [sta::worst_slack -scene ff -min]]
 if {[dict size $marked] == 0} {
   puts "eco_last: no marker on the routed nets' shapes"
   write_status clean
 } else {
-  puts "eco_last: open: markers remain on [lsort [dict keys $marked]] ($report_dir/eco_last_check.rpt)"
+  puts "eco_last: round $round, markers remain on [lsort [dict keys $marked]] ($report_dir/eco_last_check_round$round.rpt)"
   write_status open
 }

@@ -270,7 +270,8 @@ release 1.1's text that the same cases showed.
      - The netlist change's routed nets join the changed-net list, and the
        checker passes and the ECO fix run on it whether or not the timing
        ECO changed anything (flow/eco_function.mk).
-     - the checker's lines for those nets in the ECO's run record
+     - the checker's lines for those nets in run r24
+       (runs/r24_release_1_2.rst): 141 nets checked in the first pass
    * - B3
      - Every bench run reads ``ID`` at its start and expects 0x4754_5202,
        so with the revision all eleven runs fail, and gatesim, coverage and
@@ -288,7 +289,8 @@ release 1.1's text that the same cases showed.
      - The release 1.2 timing ECO (flow/eco_function_timing.tcl) keeps a
        resized start cell on its site where the new footprint covers no
        other cell, and gives it its old master back where it would.
-     - the sign-off command's frozen check of the ECO
+     - the sign-off command's frozen check of run r24 (no cell moved,
+       removed or resized)
    * - B5
      - Per-module remapping moves a synthesis's cell count by more than
        the change (81,697 against 81,292 cells for one added register), so
@@ -299,7 +301,7 @@ release 1.1's text that the same cases showed.
        and the checker's reroutes (eco/expected.toml); the synthesis of the
        patched RTL checks the flip-flop count alone (10,266 to 10,267).
      - scripts/check_eco_counts.py in the own checks of release 1.2, and
-       the sign-off command's goals
+       the sign-off command's goals (run r24)
    * - C1
      - A ``THRESHOLD`` or ``SEGMENT`` write in cycles e + 1 to e + 4 cannot
        happen, because the bridge performs two accesses at least 55 ``clk``
@@ -307,14 +309,16 @@ release 1.1's text that the same cases showed.
      - serious
      - The row was removed; the interface states the spacing and that the
        cancel rule therefore never meets the command.
-     - the bench's RTL-probe runs, which assert the spacing
+     - the RTL-probe runs of the patched bench, which assert that no
+       table write falls in the cancel window of a command
    * - C2
      - A command with no group held opens rate control's gate in cycles
        e + 2 to e + 6, which the specification's idle clock-gating statement
        did not allow.
      - serious
      - The statement allows it from release 1.2 on.
-     - the ``test=idle +probes`` run of the ECO configuration's extra bench
+     - the ``+probes`` runs of the ECO configuration's extra bench, which
+       allow the second gate only within 16 cycles of a command's write
    * - C3
      - Cycle e was defined inside the ``clk`` domain alone, so a bench could
        not place a word in e - 1, e or e + 1 from the ports.

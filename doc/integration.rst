@@ -495,14 +495,13 @@ Release  Corner             Setup    Hold    Link setup  Link hold   scan_en    
 =======  =================  =======  ======  ==========  ==========  =========  =========
 1.1      SS, 0.63 V, 100 C  +45.76   +21.49  +5,614.94   +21.49      +3,285.40  +62.03
 1.1      FF, 0.77 V, 0 C    +683.51  +8.05   +5,796.23   +9.48       +4,265.83  +27.43
-1.2      SS, 0.63 V, 100 C  R12SS
-1.2      FF, 0.77 V, 0 C    R12FF
 =======  =================  =======  ======  ==========  ==========  =========  =========
 
 Slacks are the worst in ps, measured by ``make shift-timing``
 (scripts/report_shift_timing.tcl) in OpenSTA on the hand-off netlist, SPEF
-and shift SDC of run r21 (release 1.1) and run r23 (release 1.2), one
-session per corner. Every endpoint is constrained, and the link columns
+and shift SDC of run r21 (release 1.1), one session per corner. Release
+1.2's views were not built, because its database is not signed off (run
+r24), so its row is not measured yet. Every endpoint is constrained, and the link columns
 take the worst of every ``SI`` pin and ``scan_out`` port (10,272 chain
 ends in release 1.1). The paths behind the worst figures were not listed.
 Release 1.0's table, measured on run r16 (runs/r16_shift_timing_at_chip.rst),

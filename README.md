@@ -27,7 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run) | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | TBD_STATE | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.2 | release 1.1's | not signed off: run r24's final database fails the routing check on one M2 corner-spacing marker, every other check passing | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -56,7 +56,13 @@ release 1.1 build: a clone of main at commit d2e8b38 with a build folder
 holding r21's build/granville_trq (every release 1.1 stage stamp matched,
 so only the ECO's targets ran), `make eco-synth eco-finish NUM_THREADS=8`,
 then `signoff run signoff/granville_trq_eco.toml --record` and `make
-own-checks-eco`. {R24_VERDICT}
+own-checks-eco`. The sign-off command gave SIGNOFF FAIL: 28 checks passed,
+among them equivalence with the patched RTL, frozen (no cell of release
+1.1 moved, removed or resized), slack, gatesim, LVS, DRC, IR and the
+goals, and the routing check failed on one corner-spacing marker on M2
+between `_064808_` and `_064818_` at (79.067, 99.765) um. All six own
+checks, the ECO counts and the RTL-probe runs passed, and the DRC draws
+with seeds 1 to 5 were clean. Release 1.2 is therefore not signed off.
 
 Done on main, each in a commit of its own with its run record:
 
@@ -89,7 +95,7 @@ Done on main, each in a commit of its own with its run record:
   checker checks 5 um tiles along the changed nets' wires, since release
   1.1's boxes over their pins merged over half the core and the checker's
   session was killed at 33.6 GB (run r23); in r24 it stayed under
-  {R24_CHECK_GB} GB.
+  4 GB and every pass under 15.4 GB.
 - The ECO's sign-off configuration (signoff/granville_trq_eco.toml), which
   includes the locked limits, with a `[frozen]` table against release
   1.1's final database (ports, pins, pin order, outline, placement) and
@@ -108,7 +114,21 @@ Open, or done otherwise than the plan said:
   segment pick's clock-gate enable left out the reset (runs/r23_release_1_2_eco.rst).
   The bench on r23's netlist passed, because no test raises the core reset
   in the cycle after a command's write.
-{R24_OPEN}
+- The routing marker that fails release 1.2: the ECO fix routed the 2-pin
+  net three times around it, and a last stage (flow/eco_function_last.tcl)
+  then routed both nets and a held neighbour and reported no marker, but
+  the tiled checker missed it. Each row of 5 um tiles is checked as a box
+  of exactly its tiles, and the marker lies 0.235 um from the edge between
+  two rows, so each box held one of its two shapes. The boxes must overlap
+  by the rules' reach (1 um); that fix is not yet made or run, and the
+  checker passes of runs r23 and r24 could have missed other markers on
+  row edges, though the sign-off command's whole-layout check found only
+  this one.
+- `make handoff-eco` (the views of release 1.2 with the LEF's pins
+  compared with release 1.1's), the shift timing of release 1.2's views
+  and the release run were not run, since the database is not signed off.
+- The last stage ran by hand in r24's ECO fix folder, as the ECO fix rule
+  now runs it; the rule itself has not run end to end.
 
 ## Release 1.1: what is closed and what is open
 
@@ -219,37 +239,39 @@ the final database and GDS, its bench runs, and the project's own checks
 six own checks passing, the release run gave SIGNOFF PASS with all 28
 applicable checks, the DRC draws with seeds 1 to 5 were clean, and every
 hand-off view was built and read back (runs/r16_eco_checker_passes.rst,
-runs/r16_handoff.rst). Release 1.1's are those of run r21's final database
+runs/r16_handoff.rst). Release 1.2's are those of run r24's final database
+(commit d2e8b38 with the last stage of a0b82c4, runs/r24_release_1_2.rst),
+which is not signed off. Release 1.1's are those of run r21's final database
 (commit fa7496c, runs/r21_clean_run_eco_fix.rst).
 
-| Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) |
-|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17) | SIGNOFF PASS, 27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, the record check included |
-| Own checks (`make own-checks`) | all pass | 6 of 6 | 6 of 6 |
-| DRC draws, seeds 1 to 5 | no marker judged | clean | clean: 0 markers judged at each seed |
-| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 | 8.0 (same RTL) |
-| Latency, header to output beat 1 | at most 56 cycles | 55 | 55 (same RTL) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 |
-| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% |
-| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS | +8.1 ps, SS (engine 1's `booth_one_q8[2]` to `weighted_sum_q9[23]`); +8.4 ps before the ECO |
-| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF | +8.05 ps, FF; -1.1 ps before the ECO |
-| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,668 (2,517 HB4xp67, 151 BUFx2): 2,399 at the tree, 212 at global route, 57 at the ECO |
-| Router's markers after detailed route | 0 | 0 | 0 after 7 iterations (24,395, 3,654 and 2,863 after the first three, against r14's 25,555, 3,872 and 2,903); 0 on the ECO's changed nets after the ECO fix |
-| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work | 1.85 h alone, 32.4 GB peak |
-| Data slew at SS | 320 ps (Liberty) | worst 317.7 ps | worst 244.5 ps |
-| Port-register skew | 62.5 ps | 44.2 ps, SS | 44.3 ps (shift mode at SS, scan flip-flops counted as scan_in's registers); 17.5 ps in functional mode at SS |
-| Register clock-pin slew at TT | 60 ps | 54.6 ps | 51.5 ps |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | 1.31% VDD (9.2 mV, at output bank 0's RAM), 0.86% VSS (6.0 mV) |
-| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (estimate) | 46.9 mW, six RAMs 31.8 mW (estimate) |
-| Cells | 100,000 | 81,697 synthesized, 93,769 final | 81,697 synthesized, 90,569 final |
-| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final | 55.97% at the floorplan, 61.78% final |
-| Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.0 um2 |
-| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (run r18's measure) | 353.4 to 412.9 ps at SS, 200.4 to 240.6 ps at FF in the tree; 420.7 to 431.9 ps at SS for the 21 registers behind the ECO's two clock buffers |
-| RAM clock past the register mean, before repair, FF | (reported) | up to 47.1 ps (r18) | up to 8.4 ps (r19) |
-| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | 10.5% and 33.6% of 25.25 mW |
-| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (corrected check; RAM figures are the specification's budget scaled by access counts) | 25.25 + 18.0 = 43.2 mW, 8.48 + 5.85 = 14.3 mW, 2.65 + 1.8 = 4.5 mW |
-| Hand-off views, each read back | 9 views | 9 built and read back | 9 built and read back |
+| Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) | Release 1.2 (run r24, commit d2e8b38; not signed off) |
+|---|---|---|---|---|
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17) | SIGNOFF PASS, 27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable | SIGNOFF FAIL, 28 checks passed; routing failed on one marker; lock, equiv, rtl, frozen and goals run |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, the record check included | not run |
+| Own checks (`make own-checks`) | all pass | 6 of 6 | 6 of 6 | 6 of 6, with the ECO counts and the RTL-probe runs |
+| DRC draws, seeds 1 to 5 | no marker judged | clean | clean: 0 markers judged at each seed | clean at each seed |
+| Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 | 8.0 (same RTL) | 8 (patched bench) |
+| Latency, header to output beat 1 | at most 56 cycles | 55 | 55 (same RTL) | 55 (patched bench) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 27 of 30 and 19 of 20 by the own bench (28 and 20 with the RTL-probe runs); the mutants check passed |
+| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% | 100% and 99.8% (lines 849 of 849, branches 413 of 414) |
+| Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS | +8.1 ps, SS (engine 1's `booth_one_q8[2]` to `weighted_sum_q9[23]`); +8.4 ps before the ECO | +8.1 ps, SS (shift mode +17.3 ps) |
+| Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF | +8.05 ps, FF; -1.1 ps before the ECO | +8.1 ps, FF |
+| Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,668 (2,517 HB4xp67, 151 BUFx2): 2,399 at the tree, 212 at global route, 57 at the ECO | release 1.1's 2,668; the ECO added one buffer |
+| Router's markers after detailed route | 0 | 0 | 0 after 7 iterations (24,395, 3,654 and 2,863 after the first three, against r14's 25,555, 3,872 and 2,903); 0 on the ECO's changed nets after the ECO fix | 1 (the corner-spacing marker above) |
+| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work | 1.85 h alone, 32.4 GB peak | not rerouted; the ECO's routes took 565 s, its checker passes 3,563 s and its fix 1,131 s |
+| Data slew at SS | 320 ps (Liberty) | worst 317.7 ps | worst 244.5 ps | within the limit (electrical check passed) |
+| Port-register skew | 62.5 ps | 44.2 ps, SS | 44.3 ps (shift mode at SS, scan flip-flops counted as scan_in's registers); 17.5 ps in functional mode at SS | 44.2 ps |
+| Register clock-pin slew at TT | 60 ps | 54.6 ps | 51.5 ps | 51.5 ps |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | 1.31% VDD (9.2 mV, at output bank 0's RAM), 0.86% VSS (6.0 mV) | 1.31% VDD |
+| Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (estimate) | 46.9 mW, six RAMs 31.8 mW (estimate) | 46.88 mW, six RAMs 31.82 mW (estimate) |
+| Cells | 100,000 | 81,697 synthesized, 93,769 final | 81,697 synthesized, 90,569 final | 81,292 synthesized (patched RTL), 90,622 final (53 added) |
+| Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final | 55.97% at the floorplan, 61.78% final | 61.80% final |
+| Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.0 um2 | release 1.1's (frozen check) |
+| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (run r18's measure) | 353.4 to 412.9 ps at SS, 200.4 to 240.6 ps at FF in the tree; 420.7 to 431.9 ps at SS for the 21 registers behind the ECO's two clock buffers | not measured |
+| RAM clock past the register mean, before repair, FF | (reported) | up to 47.1 ps (r18) | up to 8.4 ps (r19) | not measured |
+| Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | 10.5% and 33.6% of 25.25 mW | 10.5% and 33.6% of 25.25 mW |
+| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (corrected check; RAM figures are the specification's budget scaled by access counts) | 25.25 + 18.0 = 43.2 mW, 8.48 + 5.85 = 14.3 mW, 2.65 + 1.8 = 4.5 mW | not measured |
+| Hand-off views, each read back | 9 views | 9 built and read back | 9 built and read back | not built |
 
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front

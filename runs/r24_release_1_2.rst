@@ -10,8 +10,7 @@ ECO folder, at eight threads, alone but for the own power check of run
 r23's database in its first minutes: ``make eco-synth eco-finish
 NUM_THREADS=8``, then ``signoff run signoff/granville_trq_eco.toml
 --record`` and ``make own-checks-eco``. Every release 1.1 stage stamp
-matched, so no release 1.1 stage ran. The clone's ``../shared`` pointed at
-the lock, so the sign-off command's lock check ran.
+matched, so no release 1.1 stage ran. The sign-off command's lock check ran and passed.
 
 Stages
 ------

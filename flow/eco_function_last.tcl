@@ -5,7 +5,8 @@
 # the same corner-spacing marker with the 11-pin _064808_. Here every signal
 # net of each open marker is routed again, together with the nets of the
 # rounds before, with every other net held and a 50 nm obstruction on each
-# marker, and the routed nets are checked again. The router keeps the
+# marker of this round and of the rounds before, and the routed nets are
+# checked again. The router keeps the
 # corner rule between nets that it routes together, but not against held
 # nets, so the set grows until no marker touches it. Each round is a
 # session of its own (ECO_LAST_ROUND), in the ECO fix's folder, through
@@ -67,11 +68,29 @@ foreach chunk [lrange [split [string map [list "violation type:" \x01] $text] \x
 if {[dict size $to_route] == 0} {
   stop "eco_last: no open marker on a checked net in $report"
 }
+# Later rounds route the nets of the rounds before and keep their markers'
+# obstructions, so that a round cannot draw an earlier round's marker again
+# (in run r24, round 1 moved the marker to a held neighbour, and round 2
+# routed round 1's nets with only its own marker obstructed).
+set boxes_file $out_dir/8_eco_last_boxes.txt
 if {$round > 1} {
   dict for {name value} $checked {
     dict set to_route $name [$block findNet $name]
   }
+  set file [open $boxes_file]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[lsearch -exact $boxes $line] < 0} {
+      lappend boxes $line
+    }
+  }
+  close $file
 }
+set file [open $boxes_file w]
+foreach box $boxes {
+  puts $file $box
+}
+close $file
+puts "eco_last: round $round, [dict size $to_route] nets around [llength $boxes] marker boxes"
 
 # Route the marked nets alone around their markers
 set wire_sizes [eco_wire_sizes]

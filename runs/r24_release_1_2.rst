@@ -57,8 +57,8 @@ leaves open, with the nets of its rounds before, and checks them, a round a
 session. Its first form routed both nets once, and the marker moved to a
 held neighbour (``_064378_`` on M3). For r24 it ran by hand in the ECO
 fix's folder from the fix's last database, as the ECO fix rule now runs it
-after its passes, and its result was copied to ``8_eco_fix.odb`` as that
-rule copies it:
+after its passes (its result was meant to become ``8_eco_fix.odb`` as that
+rule copies it, but see Sign-off below):
 
 ::
 
@@ -108,12 +108,18 @@ database ended with SIGNOFF FAIL, 28 checks passed and one failed::
 
 The marker is the one that the ECO fix left, at the same place, although
 both rounds of the last stage reported no marker on the routed nets. The
-tiled checker (flow/eco_function_check_drc.tcl) checks each row of tiles
-as a box of exactly its tiles, and the marker at y = 99.765 um lies 0.235
-um below the edge between two rows, so each row's box held only one of its
-two shapes: the boxes must overlap by at least the rule's reach. Fix, not
-yet run: widen every box by 1 um and keep the deduplication of markers
-seen twice. The release 1.2 database of r24 is therefore not signed off.
+first reading of this, a marker missed on the edge between two rows of the
+tiled checker's boxes, was wrong: in the next session the tiled checker
+(flow/eco_function_check_drc.tcl, unchanged) was run on r24's
+``8_eco_fix.odb``, once with the 178 nets of the fix and once with only the
+three nets of the last stage's second round, and both times it reported
+this marker as on a changed net's shapes. The file dates in r24's build
+folder show what happened instead: after the last stage's rounds
+(20:04 to 20:13), the ECO fix's four passes ran again in the same folder
+from the timing ECO's database (20:14 to 20:32), and their result, with the
+marker open, became ``8_eco_fix.odb`` and the final database. The last
+stage's result was overwritten and never signed off; whether its second
+round was really clean is not known. The release 1.2 database of r24 is therefore not signed off.
 
 Figures of the sign-off command on r24's final database: setup +8.1 ps at
 SS (shift mode +17.3 ps), hold +8.1 ps at FF, port skew 44.2 ps,

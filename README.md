@@ -116,14 +116,10 @@ Open, or done otherwise than the plan said:
   in the cycle after a command's write.
 - The routing marker that fails release 1.2: the ECO fix routed the 2-pin
   net three times around it, and a last stage (flow/eco_function_last.tcl)
-  then routed both nets and a held neighbour and reported no marker, but
-  the tiled checker missed it. Each row of 5 um tiles is checked as a box
-  of exactly its tiles, and the marker lies 0.235 um from the edge between
-  two rows, so each box held one of its two shapes. The boxes must overlap
-  by the rules' reach (1 um); that fix is not yet made or run, and the
-  checker passes of runs r23 and r24 could have missed other markers on
-  row edges, though the sign-off command's whole-layout check found only
-  this one.
+  then routed both nets and a held neighbour and reported no marker; but
+  the ECO fix's passes then ran again in the same folder and their result,
+  with the marker open, became the final database (runs/r24_release_1_2.rst).
+  The tiled checker, run afterwards on that database, reports the marker.
 - `make handoff-eco` (the views of release 1.2 with the LEF's pins
   compared with release 1.1's), the shift timing of release 1.2's views
   and the release run were not run, since the database is not signed off.

@@ -270,8 +270,9 @@ release 1.1's text that the same cases showed.
      - The netlist change's routed nets join the changed-net list, and the
        checker passes and the ECO fix run on it whether or not the timing
        ECO changed anything (flow/eco_function.mk).
-     - the checker's lines for those nets in run r24
-       (runs/r24_release_1_2.rst): 141 nets checked in the first pass
+     - the checker's lines for those nets in runs r24 and r25
+       (runs/r24_release_1_2.rst, runs/r25_release_1_2.rst): 141 nets
+       checked in the first pass
    * - B3
      - Every bench run reads ``ID`` at its start and expects 0x4754_5202,
        so with the revision all eleven runs fail, and gatesim, coverage and
@@ -289,8 +290,8 @@ release 1.1's text that the same cases showed.
      - The release 1.2 timing ECO (flow/eco_function_timing.tcl) keeps a
        resized start cell on its site where the new footprint covers no
        other cell, and gives it its old master back where it would.
-     - the sign-off command's frozen check of run r24 (no cell moved,
-       removed or resized)
+     - the sign-off command's frozen check of runs r24 and r25 (no cell
+       moved, removed or resized; r25 signed off)
    * - B5
      - Per-module remapping moves a synthesis's cell count by more than
        the change (81,697 against 81,292 cells for one added register), so
@@ -301,7 +302,7 @@ release 1.1's text that the same cases showed.
        and the checker's reroutes (eco/expected.toml); the synthesis of the
        patched RTL checks the flip-flop count alone (10,266 to 10,267).
      - scripts/check_eco_counts.py in the own checks of release 1.2, and
-       the sign-off command's goals (run r24)
+       the sign-off command's goals (runs r24 and r25)
    * - C1
      - A ``THRESHOLD`` or ``SEGMENT`` write in cycles e + 1 to e + 4 cannot
        happen, because the bridge performs two accesses at least 55 ``clk``

@@ -495,15 +495,22 @@ Release  Corner             Setup    Hold    Link setup  Link hold   scan_en    
 =======  =================  =======  ======  ==========  ==========  =========  =========
 1.1      SS, 0.63 V, 100 C  +45.76   +21.49  +5,614.94   +21.49      +3,285.40  +62.03
 1.1      FF, 0.77 V, 0 C    +683.51  +8.05   +5,796.23   +9.48       +4,265.83  +27.43
+1.2      SS, 0.63 V, 100 C  +17.30   +21.49  +5,614.77   +21.49      +3,284.77  +61.97
+1.2      FF, 0.77 V, 0 C    +672.66  +8.12   +5,796.15   +9.66       +4,263.50  +29.20
 =======  =================  =======  ======  ==========  ==========  =========  =========
 
 Slacks are the worst in ps, measured by ``make shift-timing``
 (scripts/report_shift_timing.tcl) in OpenSTA on the hand-off netlist, SPEF
-and shift SDC of run r21 (release 1.1), one session per corner. Release
-1.2's views were not built, because its database is not signed off (run
-r24), so its row is not measured yet. Every endpoint is constrained, and the link columns
+and shift SDC of runs r21 (release 1.1) and r25 (release 1.2), one
+session per corner. Every endpoint is constrained, and the link columns
 take the worst of every ``SI`` pin and ``scan_out`` port (10,272 chain
-ends in release 1.1). The paths behind the worst figures were not listed.
+ends in release 1.1, 10,273 in release 1.2). The worst setup at SS is the
+same path in both releases: the bridge's ``request_address[1]``
+(``apb_clk``) to ``u_regs.response_rdata[15]`` (``clk``), a crossing bounded
+by a 1,250 ps maximum delay in both modes. Release 1.2's address decode
+adds a load to the inverter on that address bit, and the path arrives
+28.5 ps later (runs/r25_release_1_2.rst); its functional-mode slack at SS
+is the same +17.3 ps, above the block's worst of +8.1 ps.
 Release 1.0's table, measured on run r16 (runs/r16_shift_timing_at_chip.rst),
 read setup +7.70 ps and hold +8.73 ps at SS and hold +2.13 ps at FF.
 

@@ -111,6 +111,12 @@ $(ECO_OUT)/8_eco_fix.odb: $(ECO_OUT)/8_eco_passes.txt flow/eco_fix.tcl flow/eco_
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.v $(ECO_OUT)/8_eco_fix.v; \
 	cp $(ECO_FUNCTION_FIX_DIR)/8_eco.odb $@
 
+# Picture of the ECO's area with the netlist change's cells filled in red
+.PHONY: eco-image
+eco-image:
+	OUT_DIR=$(ECO_OUT) $(PYTHON) flow/eco_image.py $(ECO_OUT)/final.def $(ECO_OUT)/8_function_cells.txt \
+	  $(ECO_OUT)/reports/eco_cells.png
+
 # Every net of each marker that the ECO fix leaves open, routed in its
 # folder after its last pass (flow/eco_function_last.tcl), in rounds of a
 # session each that take in the nets of any new marker on the routed nets

@@ -74,4 +74,5 @@ r21,fa7496c,release,8.1,0.0,8.05,,0,12516.5,90569,signoff run --release after ma
 r22,5ab2365,clock tree,0.0,0.0,9.0,,,,,make signoff SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone with an empty build folder: synthesis to the tree stage repeat r21 exactly (2399 hold cells; setup 0.0 ps at SS and hold +9.0 ps at FF after the tree); stopped during global route to free the machine for release 1.2's ECO
 r23,08f3803,netlist change,8.1,0.0,8.1,,2,,,release 1.2 on run r21's release 1.1 database (8_eco_fix.odb): 51 cells (50 logic and u_regs.evaluate_q) placed in free sites and 139 nets routed with every other net held in 1196 s at 8 threads; the router ended with 2 markers; 3 pins over their slew limit
 r23,aee8b9c,sign-off,8.1,0.0,8.07,,0,12522.9,90621,release 1.2: checker passes in 5 um tiles (56 22 17 12 6 markers on changed nets) and ECO fix in 3 passes closed them; SIGNOFF FAIL 25 passed: equiv and rtl (select_q's clock-gate enable left out the reset) and frozen (an unused exception for fill); gatesim 22 of 22
-r24,d2e8b38,sign-off,8.1,0.0,8.1,,1,,90622,release 1.2 with 52 cells: checker passes (51 24 18 15 10), ECO fix left one M2 corner-spacing marker; last stage by hand (a0b82c4) reported none but the tiled checker's boxes do not overlap; SIGNOFF FAIL 28 passed, routing failed on that marker; own checks 6 of 6, ECO counts, RTL probes and DRC seeds 1 to 5 passed
+r24,d2e8b38,sign-off,8.1,0.0,8.1,,1,,90622,release 1.2 with 52 cells: checker passes (51 24 18 15 10), ECO fix left one M2 corner-spacing marker; last stage by hand (a0b82c4) reported none, but the ECO fix's passes ran again after it and their database, with the marker, was signed off; SIGNOFF FAIL 28 passed, routing failed on that marker; own checks 6 of 6, ECO counts, RTL probes and DRC seeds 1 to 5 passed
+r25,63da302,sign-off,8.1,0.0,8.1,,0,12523.0,90622,release 1.2 on run r21's release 1.1 build with every ECO rule under make: checker passes (51 24 18 15 10) and ECO fix as r24; the fix's last stage closed the M2 corner-spacing marker in two rounds; SIGNOFF PASS 29 checks; own checks 6 of 6; ECO counts; RTL probes; DRC seeds 1 to 5 clean; hand-off views read back with every LEF pin equal to release 1.1's

@@ -27,7 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run) | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | not signed off: run r24's final database fails the routing check on one M2 corner-spacing marker, every other check passing | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.2 | release 1.1's | signed off (run r25's final database, SIGNOFF PASS of the ECO's configuration and in its release run), built on run r21's release 1.1 build and not yet from a clean checkout | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -50,19 +50,31 @@ outline are release 1.1's.
 
 ## Release 1.2: what is closed and what is open
 
-Release 1.2's figures are those of run r24's final database
-(runs/r24_release_1_2.rst). Run r24 builds release 1.2 on run r21's
-release 1.1 build: a clone of main at commit d2e8b38 with a build folder
-holding r21's build/granville_trq (every release 1.1 stage stamp matched,
-so only the ECO's targets ran), `make eco-synth eco-finish NUM_THREADS=8`,
-then `signoff run signoff/granville_trq_eco.toml --record` and `make
-own-checks-eco`. The sign-off command gave SIGNOFF FAIL: 28 checks passed,
-among them equivalence with the patched RTL, frozen (no cell of release
-1.1 moved, removed or resized), slack, gatesim, LVS, DRC, IR and the
-goals, and the routing check failed on one corner-spacing marker on M2
-between `_064808_` and `_064818_` at (79.067, 99.765) um. All six own
-checks, the ECO counts and the RTL-probe runs passed, and the DRC draws
-with seeds 1 to 5 were clean. Release 1.2 is therefore not signed off.
+Release 1.2's figures are those of run r25's final database
+(runs/r25_release_1_2.rst, commit 63da302). Run r25 builds release 1.2 on
+run r21's release 1.1 build: a clone of main at 63da302 with a build
+folder holding r21's build/granville_trq (every release 1.1 stage stamp
+matched, so only the ECO's targets ran), `make eco-synth eco-finish
+NUM_THREADS=8` with every ECO rule run by make (the checker passes, the
+ECO fix and its last stage, the finish), then `signoff run
+signoff/granville_trq_eco.toml --record` and `make own-checks-eco`. The
+sign-off command gave SIGNOFF PASS, 29 checks, among them the lock,
+equivalence with the patched RTL, frozen (no cell of release 1.1 moved,
+removed or resized), slack in both modes at SS, TT and FF, gatesim,
+mutants, coverage, LVS, DRC, routing, IR and the goals (53 cells added of
+at most 92, 181 nets rerouted of at most 200). All six own checks, the ECO
+counts and the RTL-probe runs passed, the DRC draws with seeds 1 to 5 were
+clean, `make handoff-eco` wrote and read back the nine views with every
+LEF pin equal to release 1.1's, and the release run of the ECO's
+configuration (`--release`) gave SIGNOFF PASS, 30 checks, with the
+record check and the mutants' release bars (27 of 30 and 19 of 20).
+
+The picture shows where the netlist change's 52 cells went (red), in a
+window of 63 x 93 um around them on r25's final layout (flow/eco_image.py,
+`make eco-image`, scaled down with ImageMagick): most of them in one
+cluster in the core's west half.
+
+![Release 1.2's added cells, run r25](doc/figures/eco_cells_r25.png)
 
 Done on main, each in a commit of its own with its run record:
 
@@ -94,8 +106,8 @@ Done on main, each in a commit of its own with its run record:
   fix on the union of its changed nets and the netlist change's (B2). The
   checker checks 5 um tiles along the changed nets' wires, since release
   1.1's boxes over their pins merged over half the core and the checker's
-  session was killed at 33.6 GB (run r23); in r24 it stayed under
-  4 GB and every pass under 15.4 GB.
+  session was killed at 33.6 GB (run r23); in r24 and r25 it stayed
+  under 4 GB and every pass under 15.4 GB.
 - The ECO's sign-off configuration (signoff/granville_trq_eco.toml), which
   includes the locked limits, with a `[frozen]` table against release
   1.1's final database (ports, pins, pin order, outline, placement) and
@@ -104,27 +116,31 @@ Done on main, each in a commit of its own with its run record:
 Open, or done otherwise than the plan said:
 
 - Release 1.2 was not built by one `make signoff-eco` from a clean
-  checkout. Run r24 took release 1.1's stages from run r21's build, and
-  `make signoff-eco`'s first half, `make signoff` for release 1.1, was
-  not run at main's commit. The clean start r22 repeated r21's tree stage
-  exactly and was stopped at global route to leave the machine's memory
-  to the ECO (runs/r22_clean_start_stopped.rst); the whole of `make
-  signoff-eco` would take about 7.5 hours on this machine.
+  checkout, so the plan's condition for release 1.2 is not met in full.
+  Run r25 took release 1.1's stages from run r21's build, and `make
+  signoff-eco`'s first half, `make signoff` for release 1.1, was not run
+  at main's commit. On this machine release 1.1's flow takes about 5.2
+  hours to its final database (r21: detailed route 1.9 h, its ECO's
+  checker passes 1.3 h at up to 45.5 GB), its sign-off and own checks
+  about 0.8 h, and release 1.2 about 2.4 h more (r25: ECO 1.8 h, sign-off
+  0.26 h, own checks 0.31 h): about 8.4 hours, longer than a working
+  session on this machine, whose runs all end with it. The clean start
+  r22 repeated r21's tree stage exactly and was stopped at global route
+  (runs/r22_clean_start_stopped.rst).
 - Run r23, the first build of release 1.2, failed equivalence: the
   segment pick's clock-gate enable left out the reset (runs/r23_release_1_2_eco.rst).
   The bench on r23's netlist passed, because no test raises the core reset
   in the cycle after a command's write.
-- The routing marker that fails release 1.2: the ECO fix routed the 2-pin
-  net three times around it, and a last stage (flow/eco_function_last.tcl)
-  then routed both nets and a held neighbour and reported no marker; but
-  the ECO fix's passes then ran again in the same folder and their result,
-  with the marker open, became the final database (runs/r24_release_1_2.rst).
-  The tiled checker, run afterwards on that database, reports the marker.
-- `make handoff-eco` (the views of release 1.2 with the LEF's pins
-  compared with release 1.1's), the shift timing of release 1.2's views
-  and the release run were not run, since the database is not signed off.
-- The last stage ran by hand in r24's ECO fix folder, as the ECO fix rule
-  now runs it; the rule itself has not run end to end.
+- Run r24 failed the routing check on one M2 corner-spacing marker: its
+  last stage ran by hand and reported no marker, but the ECO fix's passes
+  then ran again in the same folder and their database, with the marker,
+  became the final one (runs/r24_release_1_2.rst). In r25 every stage ran
+  under make and the last stage closed the marker in two rounds.
+- The ECO fix's passes route only the net of fewer pins of a marker and
+  drew the same M2 corner-spacing marker three times in r24 and r25; the
+  last stage then routes every net of the marker. The checker passes
+  converge slowly (51, 24, 18, 15 and 10 markers on the changed nets'
+  shapes) and take most of the ECO's time (3,701 s of 6,469 s).
 
 ## Release 1.1: what is closed and what is open
 
@@ -235,15 +251,15 @@ the final database and GDS, its bench runs, and the project's own checks
 six own checks passing, the release run gave SIGNOFF PASS with all 28
 applicable checks, the DRC draws with seeds 1 to 5 were clean, and every
 hand-off view was built and read back (runs/r16_eco_checker_passes.rst,
-runs/r16_handoff.rst). Release 1.2's are those of run r24's final database
-(commit d2e8b38 with the last stage of a0b82c4, runs/r24_release_1_2.rst),
-which is not signed off. Release 1.1's are those of run r21's final database
+runs/r16_handoff.rst). Release 1.2's are those of run r25's final database
+(commit 63da302, runs/r25_release_1_2.rst), built on run r21's release 1.1
+build. Release 1.1's are those of run r21's final database
 (commit fa7496c, runs/r21_clean_run_eco_fix.rst).
 
-| Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) | Release 1.2 (run r24, commit d2e8b38; not signed off) |
+| Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) | Release 1.2 (run r25, commit 63da302) |
 |---|---|---|---|---|
-| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17) | SIGNOFF PASS, 27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable | SIGNOFF FAIL, 28 checks passed; routing failed on one marker; lock, equiv, rtl, frozen and goals run |
-| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, the record check included | not run |
+| Sign-off command, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks (r17) | SIGNOFF PASS, 27 checks; lock, frozen, antenna, rebuilt, levels, faults and record not applicable | SIGNOFF PASS, 29 checks; lock, equiv, rtl, frozen and goals run; antenna, rebuilt, levels, faults and record not applicable |
+| Release run (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, the record check included | SIGNOFF PASS, 30 checks, the record check included (27 of 30 and 19 of 20 mutants) |
 | Own checks (`make own-checks`) | all pass | 6 of 6 | 6 of 6 | 6 of 6, with the ECO counts and the RTL-probe runs |
 | DRC draws, seeds 1 to 5 | no marker judged | clean | clean: 0 markers judged at each seed | clean at each seed |
 | Sustained rate at 2 engines | at most 8.0 cycles a group | 8.0 | 8.0 (same RTL) | 8 (patched bench) |
@@ -253,21 +269,21 @@ which is not signed off. Release 1.1's are those of run r21's final database
 | Setup, routed, extracted, every mode and corner | 0 | +7.7 ps, SS | +8.1 ps, SS (engine 1's `booth_one_q8[2]` to `weighted_sum_q9[23]`); +8.4 ps before the ECO | +8.1 ps, SS (shift mode +17.3 ps) |
 | Hold, routed, extracted, every mode and corner | 0 | +1.8 ps, FF | +8.05 ps, FF; -1.1 ps before the ECO | +8.1 ps, FF |
 | Hold cells | (fewer than release 1.0) | 6,334 BUFx2: 6,099 at the tree, 235 at global route (r14) | 2,668 (2,517 HB4xp67, 151 BUFx2): 2,399 at the tree, 212 at global route, 57 at the ECO | release 1.1's 2,668; the ECO added one buffer |
-| Router's markers after detailed route | 0 | 0 | 0 after 7 iterations (24,395, 3,654 and 2,863 after the first three, against r14's 25,555, 3,872 and 2,903); 0 on the ECO's changed nets after the ECO fix | 1 (the corner-spacing marker above) |
-| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work | 1.85 h alone, 32.4 GB peak | not rerouted; the ECO's routes took 565 s, its checker passes 3,563 s and its fix 1,131 s |
+| Router's markers after detailed route | 0 | 0 | 0 after 7 iterations (24,395, 3,654 and 2,863 after the first three, against r14's 25,555, 3,872 and 2,903); 0 on the ECO's changed nets after the ECO fix | 0 on the changed nets after the ECO fix's last stage (one marker left by the fix, closed in two rounds) |
+| Detailed route, time at 8 threads | (reported) | 3.79 h in r14, beside other work | 1.85 h alone, 32.4 GB peak | not rerouted; the netlist change's routes took 531 s, its checker passes 3,701 s, the ECO fix 1,131 s and its last stage 545 s |
 | Data slew at SS | 320 ps (Liberty) | worst 317.7 ps | worst 244.5 ps | within the limit (electrical check passed) |
-| Port-register skew | 62.5 ps | 44.2 ps, SS | 44.3 ps (shift mode at SS, scan flip-flops counted as scan_in's registers); 17.5 ps in functional mode at SS | 44.2 ps |
+| Port-register skew | 62.5 ps | 44.2 ps, SS | 44.3 ps (shift mode at SS, scan flip-flops counted as scan_in's registers); 17.5 ps in functional mode at SS | 44.2 ps (shift mode at SS); 15.9 ps in functional mode at SS |
 | Register clock-pin slew at TT | 60 ps | 54.6 ps | 51.5 ps | 51.5 ps |
-| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | 1.31% VDD (9.2 mV, at output bank 0's RAM), 0.86% VSS (6.0 mV) | 1.31% VDD |
+| Static IR drop | 3% per rail | 1.10% VDD, 1.04% VSS | 1.31% VDD (9.2 mV, at output bank 0's RAM), 0.86% VSS (6.0 mV) | 1.31% VDD (9.2 mV), 0.86% VSS (6.0 mV) |
 | Power at the workload, TT | (reported) | 46.8 mW, six RAMs 31.8 mW (estimate) | 46.9 mW, six RAMs 31.8 mW (estimate) | 46.88 mW, six RAMs 31.82 mW (estimate) |
 | Cells | 100,000 | 81,697 synthesized, 93,769 final | 81,697 synthesized, 90,569 final | 81,292 synthesized (patched RTL), 90,622 final (53 added) |
 | Utilization | 56% at the floorplan | 51.53% at the floorplan, 57.24% final | 55.97% at the floorplan, 61.78% final | 61.80% final |
 | Outline | at most 39,463 um2 | 242.784 x 162.540 um, 39,462.1 um2 | 233.064 x 156.060 um, 36,372.0 um2 | release 1.1's (frozen check) |
-| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (run r18's measure) | 353.4 to 412.9 ps at SS, 200.4 to 240.6 ps at FF in the tree; 420.7 to 431.9 ps at SS for the 21 registers behind the ECO's two clock buffers | not measured |
+| Clock tree, `clk`, mid arrival at register pins | (reported) | 372.2 to 420.2 ps at SS, 211.7 to 246.5 ps at FF in the tree, up to 442.9 ps at SS with the ECO's two clock buffers (run r18's measure) | 353.4 to 412.9 ps at SS, 200.4 to 240.6 ps at FF in the tree; 420.7 to 431.9 ps at SS for the 21 registers behind the ECO's two clock buffers | 353.4 to 413.2 ps at SS, 200.4 to 240.7 ps at FF (own clock-tree check); 420.7 to 431.9 ps at SS behind release 1.1's two ECO clock buffers |
 | RAM clock past the register mean, before repair, FF | (reported) | up to 47.1 ps (r18) | up to 8.4 ps (r19) | not measured |
 | Idle and quarter-rate standard-cell power | at most 15% and 40% of full load | 10.5% and 33.5% of 25.11 mW | 10.5% and 33.6% of 25.25 mW | 10.5% and 33.6% of 25.25 mW |
-| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (corrected check; RAM figures are the specification's budget scaled by access counts) | 25.25 + 18.0 = 43.2 mW, 8.48 + 5.85 = 14.3 mW, 2.65 + 1.8 = 4.5 mW | not measured |
-| Hand-off views, each read back | 9 views | 9 built and read back | 9 built and read back | not built |
+| Power at full load, a quarter and idle (standard cells + six RAMs, each 0.3 mW idle plus 2.7 mW scaled by its counted accesses) | (reported) | 25.11 + 18.0 = 43.1 mW, 8.42 + 5.85 = 14.3 mW, 2.63 + 1.8 = 4.4 mW (corrected check; RAM figures are the specification's budget scaled by access counts) | 25.25 + 18.0 = 43.2 mW, 8.48 + 5.85 = 14.3 mW, 2.65 + 1.8 = 4.5 mW | 25.25 + 18.0 = 43.3 mW, 8.48 + 5.85 = 14.3 mW, 2.66 + 1.8 = 4.5 mW |
+| Hand-off views, each read back | 9 views | 9 built and read back | 9 built and read back | 9 built and read back; 416 LEF pins equal to release 1.1's |
 
 The plan's estimate of about 50,000 cells was corrected to about 110,000
 after the first synthesis gave 113,000 at two engines, mostly in the front
@@ -365,6 +381,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 | `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench) |
 | `make eco-src` | release 1.1's RTL, model and bench copied to build/granville_trq_eco/src with eco/'s patches applied |
 | `make handoff-eco` | release 1.2's hand-off views in build/granville_trq_eco/handoff, each read back, and its LEF's pins compared with release 1.1's (scripts/lef_pins_equal.py) |
+| `make eco-image` | a picture of release 1.2's added cells on its final layout, build/granville_trq_eco/reports/eco_cells.png (flow/eco_image.py) |
 | `make shift-timing` | scan shift timing of a release's hand-off views at SS and FF (`SHIFT_TIMING_FROM`, default release 1.2's folder) |
 | `make handoff` | the hand-off views in `build/granville_trq/handoff/` (release 1.1 on main, 1.0 at commit 2e28a16), each read back once; the LEF's pins are compared with release 1.0's (flow/handoff.mk) |
 | `make insertion-delay` | clock insertion delay of the final block at SS and FF, a session for each |

@@ -151,7 +151,17 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/8_eco_fix.odb flow/finish.tcl flow/stream_gds.p
 
 # Release 1.1 from synthesis on, then the ECO, its sign-off and the own
 # checks on its database. Every step runs even when an earlier one fails.
+# Release 1.1's sign-off and own checks need only its final database, so
+# they run beside the ECO's stages (on SIGNOFF_SIDE_CORES cores, log in
+# SIGNOFF_ECO_LOG), and the ECO's own checks run beside its sign-off. By
+# the stage times of runs r21 and r25 that should take about 1.1 hours off
+# the 8.4 of one step after the other. The two sign-off runs never overlap,
+# since each may write runs/signoff.csv.
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_SIDE_CORES ?= 4
+ECO_SIGNOFF_CORES ?= 11
+SIGNOFF_ECO_LOG := build/signoff_eco_release_1_1.log
+OWN_CHECKS_ECO_LOG := build/signoff_eco_own_checks.log
 .PHONY: signoff-eco own-checks-eco
 own-checks-eco:
 	@failed=""; \
@@ -162,10 +172,19 @@ own-checks-eco:
 
 signoff-eco:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory finish || failed="$$failed release-1.1-flow"; \
+	echo "make signoff-eco: release 1.1's sign-off and own checks run beside the ECO ($(SIGNOFF_ECO_LOG))"; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) -j $(SIGNOFF_SIDE_CORES)" > $(SIGNOFF_ECO_LOG) 2>&1 & \
+	release=$$!; \
 	$(MAKE) --no-print-directory eco-synth eco-finish || failed="$$failed eco-flow"; \
-	signoff run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_ARGS) || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed eco-own-checks"; \
+	wait $$release || failed="$$failed release-1.1"; \
+	grep -E '^(SIGNOFF|own checks|make signoff)' $(SIGNOFF_ECO_LOG); \
+	echo "make signoff-eco: release 1.2's own checks run beside its sign-off ($(OWN_CHECKS_ECO_LOG))"; \
+	$(MAKE) --no-print-directory own-checks-eco > $(OWN_CHECKS_ECO_LOG) 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_ARGS) -j $(ECO_SIGNOFF_CORES) || failed="$$failed eco-signoff"; \
+	wait $$checks || failed="$$failed eco-own-checks"; \
+	grep -E '^(PASS|FAIL|own checks)' $(OWN_CHECKS_ECO_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff-eco failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: release 1.1 and release 1.2 signed off, own checks passed"
 

@@ -378,7 +378,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 | `make cts grt route eco eco-fix finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, the ECO fix of any router's checker markers that the ECO leaves open (flow/eco_fix.tcl), and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
 | `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
-| `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench) |
+| `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench); release 1.1's sign-off and own checks run beside the ECO's stages, and release 1.2's own checks beside its sign-off, with their logs in build/ |
 | `make eco-src` | release 1.1's RTL, model and bench copied to build/granville_trq_eco/src with eco/'s patches applied |
 | `make handoff-eco` | release 1.2's hand-off views in build/granville_trq_eco/handoff, each read back, and its LEF's pins compared with release 1.1's (scripts/lef_pins_equal.py) |
 | `make eco-image` | a picture of release 1.2's added cells on its final layout, build/granville_trq_eco/reports/eco_cells.png (flow/eco_image.py) |

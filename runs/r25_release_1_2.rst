@@ -193,9 +193,36 @@ of release 1.1 (the bridge's ``access_active``, the input's
 ``ram_enable``), which the own bench cannot catch at the ports
 (README, Release 1.1: what is closed and what is open).
 
+``make signoff-eco`` on the same build
+--------------------------------------
+
+After the release run, the clone was brought to commit 3533c9d, whose
+``make signoff-eco`` runs release 1.1's sign-off and own checks beside the
+ECO's stages and release 1.2's own checks beside its sign-off, and ``make
+signoff-eco SIGNOFF_ARGS=--record NUM_THREADS=8`` ran on r25's build
+(3,735 s, at most 12.4 GB). Every release 1.1 stage stamp and every ECO
+target matched, so only the patched RTL's synthesis ran again before the
+checks::
+
+    make signoff-eco: release 1.1's sign-off and own checks run beside the ECO (build/signoff_eco_release_1_1.log)
+    SIGNOFF PASS granville_trq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: all 6 passed
+    make signoff-eco: release 1.2's own checks run beside its sign-off (build/signoff_eco_own_checks.log)
+    SIGNOFF PASS granville_trq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    own checks: all 6 passed
+    PASS eco_counts
+    PASS rtl_probes: 11 runs with the clock-gate, RAM-enable and admission checks
+    make signoff-eco: release 1.1 and release 1.2 signed off, own checks passed
+
+So main's ``make signoff`` still signs off release 1.1 on run r21's
+database (the lock check included), with r21's figures: both recorded
+runs wrote figures equal to the rows already in runs/signoff.csv. The
+overlap of release 1.1's checks with the ECO's heavy stages was not
+exercised here, since the ECO's stages were up to date.
+
 What was not run
 ----------------
 
-Release 1.1's stages were not rebuilt (run r21's), so this is not the
+Release 1.1's stages were not rebuilt (run r21's), so neither make is the
 uninterrupted ``make signoff-eco`` from a clean checkout that the plan
 asks for (README, Release 1.2: what is closed and what is open).

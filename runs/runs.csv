@@ -76,3 +76,4 @@ r23,08f3803,netlist change,8.1,0.0,8.1,,2,,,release 1.2 on run r21's release 1.1
 r23,aee8b9c,sign-off,8.1,0.0,8.07,,0,12522.9,90621,release 1.2: checker passes in 5 um tiles (56 22 17 12 6 markers on changed nets) and ECO fix in 3 passes closed them; SIGNOFF FAIL 25 passed: equiv and rtl (select_q's clock-gate enable left out the reset) and frozen (an unused exception for fill); gatesim 22 of 22
 r24,d2e8b38,sign-off,8.1,0.0,8.1,,1,,90622,release 1.2 with 52 cells: checker passes (51 24 18 15 10), ECO fix left one M2 corner-spacing marker; last stage by hand (a0b82c4) reported none, but the ECO fix's passes ran again after it and their database, with the marker, was signed off; SIGNOFF FAIL 28 passed, routing failed on that marker; own checks 6 of 6, ECO counts, RTL probes and DRC seeds 1 to 5 passed
 r25,63da302,sign-off,8.1,0.0,8.1,,0,12523.0,90622,release 1.2 on run r21's release 1.1 build with every ECO rule under make: checker passes (51 24 18 15 10) and ECO fix as r24; the fix's last stage closed the M2 corner-spacing marker in two rounds; SIGNOFF PASS 29 checks; own checks 6 of 6; ECO counts; RTL probes; DRC seeds 1 to 5 clean; hand-off views read back with every LEF pin equal to release 1.1's
+r25,3533c9d,make signoff-eco,8.1,0.0,8.1,,0,12523.0,90622,make signoff-eco SIGNOFF_ARGS=--record on r25's build (no flow stage ran): release 1.1 SIGNOFF PASS 28 checks and own checks 6 of 6 with r21's figures; release 1.2 SIGNOFF PASS 29 checks and own checks 6 of 6 with ECO counts and RTL probes; 3735 s

@@ -126,7 +126,11 @@ Open, or done otherwise than the plan said:
   0.26 h, own checks 0.31 h): about 8.4 hours, longer than a working
   session on this machine, whose runs all end with it. The clean start
   r22 repeated r21's tree stage exactly and was stopped at global route
-  (runs/r22_clean_start_stopped.rst).
+  (runs/r22_clean_start_stopped.rst). `make signoff-eco` now runs
+  release 1.1's sign-off and own checks beside the ECO's stages, which
+  should bring it to about 7.3 hours; on r25's build, where no flow stage
+  had to run, it gave SIGNOFF PASS for both releases and passed every own
+  check (3,735 s).
 - Run r23, the first build of release 1.2, failed equivalence: the
   segment pick's clock-gate enable left out the reset (runs/r23_release_1_2_eco.rst).
   The bench on r23's netlist passed, because no test raises the core reset
@@ -218,7 +222,10 @@ Open, or done otherwise than the plan said:
   input of the earlier stages (each stage is redone when its inputs'
   content changes). One uninterrupted `make signoff` at main's commit
   from synthesis on has not been run; it would run the ECO fix too only if
-  its ECO left markers open.
+  its ECO left markers open. On r21's build, with every stage stamp
+  matching, main's `make signoff-eco` at 3533c9d ran release 1.1's
+  sign-off (SIGNOFF PASS, 28 checks, the lock check included) and own
+  checks (6 of 6) with r21's figures (runs/r25_release_1_2.rst).
 - With `--release` the mutant bars count the design's own bench alone: 27
   of 30 and 19 of 20 in control logic (bars 85% and 70%), as in release
   1.0, before and after this release's bench work. The four survivors

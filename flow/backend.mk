@@ -63,13 +63,22 @@ export ECO_DRC_PASSES ?= 5
 # database whenever it runs again.
 export ECO_FIX_PASSES ?= 3
 ECO_FIX_DIR := $(OUT_DIR)/eco_fix
+# Rounds of the ECO fix's last stage (flow/eco_function_last.tcl), which
+# runs only when markers remain after the fix's passes. The passes route
+# one net of a marker, and in run r26 both passes that finished routed the
+# 3-pin _040657_ and drew its M2 corner-spacing marker with the 6-pin
+# _033652_ again, as release 1.2's ECO fix had in runs r24 and r25. Each round routes every signal net
+# of each open marker again, with the nets and obstructions of the rounds
+# before, in the ECO fix's folder, with release 1.1's checker. In run r21
+# the fix closed its markers in one pass, so the stage did not run there.
+export ECO_FIX_LAST_ROUNDS ?= 4
 
 $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl scripts/report_clock_skew.tcl,$(KIT_SETTINGS) RAM_MASTER HOLD_MARGIN_PS HOLD_CELLS CLOCK_BALANCE_PS))
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS HOLD_CELLS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
 $(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
-$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES))
+$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl flow/eco_function_last.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES ECO_FIX_LAST_ROUNDS))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco eco-fix finish signoff
@@ -137,6 +146,19 @@ $(OUT_DIR)/8_eco_fix.odb: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/eco_fix
 	  grep -E '^eco' $(LOG_DIR)/8_eco_fix_pass$$pass.log; \
 	  [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
 	done; \
+	if [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = open ]; then \
+	  report=$(ECO_FIX_DIR)/reports/eco_fix_check_pass$$pass.rpt; \
+	  for round in $$(seq 1 $(ECO_FIX_LAST_ROUNDS)); do \
+	    OUT_DIR=$(ECO_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_LAST_ROUND=$$round ECO_LAST_REPORT=$$report \
+	      /usr/bin/time -f "eco_fix last round $$round %e s %M kB" \
+	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function_last.tcl > $(LOG_DIR)/8_eco_fix_last_round$$round.log 2>&1 \
+	      || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_fix_last_round$$round.log; exit 1; }; \
+	    grep -E '^eco' $(LOG_DIR)/8_eco_fix_last_round$$round.log; \
+	    [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = clean ] && break; \
+	    report=$(ECO_FIX_DIR)/reports/eco_last_check_round$$round.rpt; \
+	  done; \
+	  [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = clean ] || echo "eco_fix: open: markers remain after the last stage; the DRC draws judge them"; \
+	fi; \
 	cp $(ECO_FIX_DIR)/8_eco.v $(OUT_DIR)/8_eco_fix.v; \
 	cp $(ECO_FIX_DIR)/8_eco.odb $@
 

@@ -533,7 +533,7 @@ nets that it changes, with every other net held:
 =================================  =====  ====================================
 Function                           Cells  Masters
 =================================  =====  ====================================
-address decode (bits 9:1 zero)     2      OR5x1, OR4x1
+address decode (bits 9:1 zero)     2      OR5x2, OR4x2
 evaluate strobe, next value        3      AND4x1, NOR3x1, AND2x2
 evaluate strobe register           1      SDFHx1_ASAP7_75t_L (``u_regs.evaluate_q``)
 evaluate, true polarity            1      INVx1

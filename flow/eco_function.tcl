@@ -116,10 +116,15 @@ set valid_n [pin_net u_rate_control.port_fullness_valid_q QN]
 set cancel_n [pin_net u_rate_control.cancel_q QN]
 
 # Decode the address
-# Bits 9:1 are zero for both ID (0x000) and CTRL (0x001).
-set high_any [add_cell OR5x1_ASAP7_75t_R eco_address_high_or Y \
+# Bits 9:1 are zero for both ID (0x000) and CTRL (0x001). Each of the two
+# ORs drives both eco_evaluate_clear and eco_id_read_or, which can sit far
+# apart, so each is a x2 cell. With x1 cells, run r25's timing ECO resized
+# the 5-input OR to x2, and in run r26, where the two loads sat 54 um
+# apart, it buffered the 4-input OR's net in two rounds and the router
+# stopped on the second round's guides (DRT-0218).
+set high_any [add_cell OR5x2_ASAP7_75t_R eco_address_high_or Y \
   [list A [lindex $address 9] B [lindex $address 8] C [lindex $address 7] D [lindex $address 6] E [lindex $address 5]]]
-set low_any [add_cell OR4x1_ASAP7_75t_R eco_address_low_or Y \
+set low_any [add_cell OR4x2_ASAP7_75t_R eco_address_low_or Y \
   [list A [lindex $address 4] B [lindex $address 3] C [lindex $address 2] D [lindex $address 1]]]
 
 # Set the evaluate strobe's next value

@@ -544,6 +544,10 @@ compare stage's valid              3      NOR2x1, AND3x1, OR2x2
 rate control's coarse gate enable  1      OR2x2
 =================================  =====  ====================================
 
+The two address-decode ORs are x2 cells from commit eda0480 on. Run
+r25's database, built before it, has them as x1 cells, with the 5-input
+OR resized to OR5x2 in place by its timing ECO.
+
 The strobe register sits on the ungated ``clk`` leaf of its nearest
 ungated register, and is stitched into chain 3 ahead of
 ``u_regs.gate_enable_q``, so chain 3 has 680 flip-flops in release 1.2

@@ -77,3 +77,9 @@ r23,aee8b9c,sign-off,8.1,0.0,8.07,,0,12522.9,90621,release 1.2: checker passes i
 r24,d2e8b38,sign-off,8.1,0.0,8.1,,1,,90622,release 1.2 with 52 cells: checker passes (51 24 18 15 10), ECO fix left one M2 corner-spacing marker; last stage by hand (a0b82c4) reported none, but the ECO fix's passes ran again after it and their database, with the marker, was signed off; SIGNOFF FAIL 28 passed, routing failed on that marker; own checks 6 of 6, ECO counts, RTL probes and DRC seeds 1 to 5 passed
 r25,63da302,sign-off,8.1,0.0,8.1,,0,12523.0,90622,release 1.2 on run r21's release 1.1 build with every ECO rule under make: checker passes (51 24 18 15 10) and ECO fix as r24; the fix's last stage closed the M2 corner-spacing marker in two rounds; SIGNOFF PASS 29 checks; own checks 6 of 6; ECO counts; RTL probes; DRC seeds 1 to 5 clean; hand-off views read back with every LEF pin equal to release 1.1's
 r25,3533c9d,make signoff-eco,8.1,0.0,8.1,,0,12523.0,90622,make signoff-eco SIGNOFF_ARGS=--record on r25's build (no flow stage ran): release 1.1 SIGNOFF PASS 28 checks and own checks 6 of 6 with r21's figures; release 1.2 SIGNOFF PASS 29 checks and own checks 6 of 6 with ECO counts and RTL probes; 3735 s
+r26,f6ee215,tree,0.0,0.0,9.0,,,,,make signoff-eco SIGNOFF_ARGS=--record NUM_THREADS=8 in a clean clone with an empty build folder: synthesis to global route repeat r21 exactly (2399 hold cells; every cts: line; 171 and 41 hold cells at global route)
+r26,f6ee215,detailed route,11.8,0.0,-1.4,,0,,,0 markers after 7 iterations in 4753 s at 8 threads (24688 3887 2366 59 3 3 0); 34.3 GB; timing after fill and extraction
+r26,f6ee215,timing ECO,12.4,0.0,8.4,,1,,,64 cells (59 hold buffers) and 1 resize; checker passes (25 5 5 1 1 markers on changed nets) ended open with one M2 corner-spacing marker; checker sessions 45.5 GB with 1.4 GB of the machine left free
+r26,f6ee215,ECO fix,12.4,0.0,8.4,,1,,,each pass routed the 3-pin _040657_ and drew its marker with the 6-pin _033652_ again; stopped in pass 3
+r26,1eca4cb,ECO fix,12.4,0.0,8.4,,0,,,the ECO fix's passes again, then its new last stage: round 1 routed both nets and no marker remained on their shapes
+r26,1eca4cb,sign-off,12.4,0.0,8.45,,0,12516.8,90571,release 1.1 from a clean checkout (stages to the ECO fix at f6ee215): SIGNOFF PASS 28 checks with the lock; 2670 hold cells; then release 1.2's timing ECO stopped on DRT-0218 in its second round (two buffers on the x1 4-input decode OR's net)

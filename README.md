@@ -26,8 +26,8 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 | Release | Outline | State | Build it with |
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
-| 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run) | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | signed off (run r25's final database, SIGNOFF PASS of the ECO's configuration and in its release run), built on run r21's release 1.1 build and not yet from a clean checkout | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in run r26, SIGNOFF PASS | `make signoff NUM_THREADS=8` on main |
+| 1.2 | release 1.1's | signed off (run r25's final database, SIGNOFF PASS of the ECO's configuration and in its release run), built on run r21's release 1.1 build; from a clean checkout (run r26) not finished | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -115,22 +115,23 @@ Done on main, each in a commit of its own with its run record:
 
 Open, or done otherwise than the plan said:
 
-- Release 1.2 was not built by one `make signoff-eco` from a clean
-  checkout, so the plan's condition for release 1.2 is not met in full.
-  Run r25 took release 1.1's stages from run r21's build, and `make
-  signoff-eco`'s first half, `make signoff` for release 1.1, was not run
-  at main's commit. On this machine release 1.1's flow takes about 5.2
-  hours to its final database (r21: detailed route 1.9 h, its ECO's
-  checker passes 1.3 h at up to 45.5 GB), its sign-off and own checks
-  about 0.8 h, and release 1.2 about 2.4 h more (r25: ECO 1.8 h, sign-off
-  0.26 h, own checks 0.31 h): about 8.4 hours, longer than a working
-  session on this machine, whose runs all end with it. The clean start
-  r22 repeated r21's tree stage exactly and was stopped at global route
-  (runs/r22_clean_start_stopped.rst). `make signoff-eco` now runs
-  release 1.1's sign-off and own checks beside the ECO's stages, which
-  should bring it to about 7.3 hours; on r25's build, where no flow stage
-  had to run, it gave SIGNOFF PASS for both releases and passed every own
-  check (3,735 s).
+- Release 1.2 has not been built to its sign-off from a clean checkout,
+  so the plan's condition for release 1.2 is not met in full. Run r26
+  (runs/r26_clean_checkout.rst) is `make signoff-eco SIGNOFF_ARGS=--record
+  NUM_THREADS=8` in a clean clone with an empty build folder. It built
+  and signed off release 1.1 on the way (above), after the fix of one
+  fault of release 1.1's ECO fix. Release 1.2's timing ECO then stopped on
+  the router's DRT-0218 in its second round, after buffering the x1
+  4-input address-decode OR's net, whose two loads sat 54 um apart. The
+  cause in the router was not found. From eda0480 both decode ORs are x2
+  cells, and with them the timing ECO closed in one round. The make at
+  eda0480 was in release 1.2's checker passes when the session ended
+  (64 markers on the changed nets' shapes in the first check, against
+  r25's 51). Release 1.2's figures are still r25's, on run r21's release
+  1.1 build, with x1 decode ORs. The stage times of r26's machine are
+  about 0.7 of r21's: release 1.1 to its final database in about 3.6
+  hours, its sign-off in 30 minutes, release 1.2's netlist change and
+  timing ECO in 15 minutes.
 - Run r23, the first build of release 1.2, failed equivalence: the
   segment pick's clock-gate enable left out the reset (runs/r23_release_1_2_eco.rst).
   The bench on r23's netlist passed, because no test raises the core reset
@@ -165,6 +166,39 @@ handoff` built the nine views and read each back, the DRC draws with seeds
 signoff/granville_trq.toml --release`) gave SIGNOFF PASS with 28 checks,
 the record check against the committed runs/signoff.csv included. The
 table under Targets and results gives every figure beside release 1.0's.
+
+Run r26 built release 1.1 again from a clean checkout, as the first half
+of `make signoff-eco` (runs/r26_clean_checkout.rst). Up to global route it
+repeats r21 exactly (2,399 hold cells at the tree, setup 0.0 ps at SS and
+hold +9.0 ps at FF); its detailed route differs, as two routes of one
+netlist do. Its ECO fix drew one M2 corner-spacing marker again in each
+pass, because a pass routes only the net of fewer pins, so the make was
+stopped at f6ee215 and the fix was given the last stage of release 1.2's
+(1eca4cb, flow/eco_function_last.tcl): every net of a marker that remains
+is routed again, and in r26 one round closed it. At 1eca4cb the make went
+on from the ECO fix, and the sign-off command gave SIGNOFF PASS for
+release 1.1 (28 checks, the lock included), with setup +12.4 ps at SS and
+hold +8.45 ps at FF. r21's database, whose ECO fix closed its markers in
+one pass, stays the signed-off release 1.1. Figures of the two builds,
+each from the sign-off command's report on its final database:
+
+| Figure | r26 (clean checkout, f6ee215 and 1eca4cb) | r21 (signed off, fa7496c) |
+|---|---|---|
+| Sign-off command | SIGNOFF PASS, 28 checks, the lock included | SIGNOFF PASS, 27 checks |
+| Setup, SS | +12.4 ps | +8.1 ps |
+| Hold, FF | +8.45 ps | +8.05 ps |
+| Setup in shift mode, SS | +51.9 ps | +45.8 ps |
+| Port-register skew | 44.5 ps | 44.3 ps |
+| Register clock-pin slew, TT | 51.5 ps | 51.5 ps |
+| IR drop, VDD | 1.31% | 1.31% |
+| Power at the workload, TT | 46.87 mW | 46.87 mW |
+| Hold cells | 2,670 (59 at the ECO) | 2,668 (57 at the ECO) |
+| Cells, final | 90,571 | 90,569 |
+| Wire length | 668,188 um | 668,293 um |
+| Detailed route at 8 threads | 4,753 s, 34.3 GB | 6,948 s, 32.4 GB (a slower machine of the same kind) |
+
+r26's own checks on release 1.1 were stopped with its make, after five of
+six had passed (the power check had not ended).
 
 Done on main, each in a commit of its own with its run record:
 
@@ -213,16 +247,19 @@ Done on main, each in a commit of its own with its run record:
   markers open, it routes, for each marker that is not a short, only the
   net of fewer pins of the two, and both nets of a short. In r21 one pass
   closed the two markers that five checker passes had moved from net to
-  net.
+  net. Its last stage (1eca4cb) routes every net of each marker left
+  after the passes (run r26).
 
 Open, or done otherwise than the plan said:
 
 - Run r21's make ran at two commits: the stages up to the ECO at e65161b,
   the ECO fix and the stages after it at fa7496c, whose changes touch no
   input of the earlier stages (each stage is redone when its inputs'
-  content changes). One uninterrupted `make signoff` at main's commit
-  from synthesis on has not been run; it would run the ECO fix too only if
-  its ECO left markers open. On r21's build, with every stage stamp
+  content changes). Run r26's make also ran release 1.1 at two commits
+  (f6ee215 up to the ECO fix's third pass, 1eca4cb from the ECO fix on,
+  whose change touches no input of an earlier stage), so one
+  uninterrupted `make signoff` at main's commit from synthesis on has
+  still not been run. On r21's build, with every stage stamp
   matching, main's `make signoff-eco` at 3533c9d ran release 1.1's
   sign-off (SIGNOFF PASS, 28 checks, the lock check included) and own
   checks (6 of 6) with r21's figures (runs/r25_release_1_2.rst).
@@ -311,7 +348,16 @@ check lets the synthesized netlist hold 1.5 times that.
   nets covered most of the core (r20: 20.1 GB). Release 1.2's passes
   check 5 um tiles along the changed nets' wires instead and stayed under
   4 GB; release 1.1's flow keeps its boxes, since its scripts stay as
-  they were signed off.
+  they were signed off. In run r26 its checker sessions again took
+  45.5 GB, and the machine's memory in use peaked at 46,952 MB of
+  48,327 MB, so a route with wider boxes could run out of memory.
+- The router stopped on DRT-0218 in release 1.2's timing ECO in run r26
+  ("Guide is not connected to design", with both pins of the net reported
+  as not covered by its guides, though the guides printed before the
+  route lie over both pins' gcells). The netlist change now avoids the
+  buffering that led to it; the cause in the router was not found, and
+  a later timing ECO that buffers a net in a second round could meet it
+  again.
 - Release 1.1's final netlist holds 186 TIELOx1 cells whose outputs
   reach no pin (found by the ECO's count of cells driving nothing, which
   counts them apart). Where they come from was not looked into.

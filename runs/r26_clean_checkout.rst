@@ -114,10 +114,25 @@ utilization                     61.78%        61.78%
 ==============================  ============  ============
 
 The own checks of this make were stopped with the make at eda0480: five of
-six had passed (four-state reset, scan shift through 16 chains, SLVT
-1.48%, utilization 61.78%, clock tree in six sessions) and the power
-check had not ended. The make at eda0480 runs release 1.1's sign-off and
-own checks again on the same database (below).
+six had passed and the power check had not ended. The make at eda0480
+ran release 1.1's ``make signoff`` again on the same database, beside
+release 1.2's stages (no release 1.1 stage ran): SIGNOFF PASS, 28 checks,
+with the same figures, and every own check passed::
+
+    SIGNOFF PASS granville_trq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS reset_x: 0 unknown outputs in 401 clk and 47 apb_clk samples
+    PASS scan_shift: 16 of 16 chains shift with the listed lengths
+    PASS slvt_share: 1.48% SLVT of 90571 cells (limit 28%)
+    PASS utilization: 61.78% of the core, +5.78 points from the 56% frozen at the floorplan
+    PASS clock_tree: 6 of 6 mode and corner sessions
+    PASS power: idle 10.5%, quarter 33.6% of 25.247 mW at full load, 43.247 mW with the RAMs
+    own checks: all 6 passed
+    make signoff: flow, signoff and own checks passed
+
+``--record`` changed five of release 1.1's rows in the clone's
+runs/signoff.csv (cell area 12,516.8 um2, hold 0.008447 ns, power
+46.8718 mW, setup 0.012417 ns, wire length 668,188 um). Main's file
+keeps r21's rows, since r21's database is the signed-off release 1.1.
 
 Release 1.2's timing ECO at 1eca4cb
 -----------------------------------

@@ -197,8 +197,12 @@ each from the sign-off command's report on its final database:
 | Wire length | 668,188 um | 668,293 um |
 | Detailed route at 8 threads | 4,753 s, 34.3 GB | 6,948 s, 32.4 GB (a slower machine of the same kind) |
 
-r26's own checks on release 1.1 were stopped with its make, after five of
-six had passed (the power check had not ended).
+The make at eda0480 ran release 1.1's `make signoff` again on the same
+database (no flow stage ran) beside release 1.2's stages: SIGNOFF PASS,
+28 checks, the same figures, and all six own checks passed ("make
+signoff: flow, signoff and own checks passed"). `--record` wrote r26's
+figures into the clone's runs/signoff.csv; main's keeps r21's, the
+signed-off database's.
 
 Done on main, each in a commit of its own with its run record:
 

@@ -162,3 +162,29 @@ the router, setup +8.3 ps, hold +8.5 ps, 4 pins over the slew target), and
 the timing ECO closed in one routed round: 3 buffers in 2 nets, 5 nets
 routed, setup +12.4 ps, hold +8.5 ps, no pin over its slew limit; 143
 changed nets for the checker passes.
+
+Release 1.2's checker passes at eda0480
+---------------------------------------
+
+The checker passes started from the timing ECO's database with 143
+changed nets and were still running when the session ended, which
+stopped the make:
+
+======  =============================================  ===========  =======
+Pass    Markers on the changed nets' shapes (all)      Nets routed  Time
+======  =============================================  ===========  =======
+2       64 (130 in 68 boxes of 193 tiles)              40           1,235 s
+3       35 (101)                                       48, 22 of
+                                                       them held
+                                                       nets named
+                                                       by a marker
+======  =============================================  ===========  =======
+
+(r25, on r21's build: 51, 24, 18, 15 and 10 markers.) Each session stayed
+under 15.3 GB. The passes converge more slowly than r25's, and the nets
+they route count towards the ECO configuration's goal of at most 200
+rerouted nets (r25: 181), which this build may exceed. Nothing after the
+checker passes ran: no ECO fix, finish, sign-off of release 1.2, own
+checks on its database, hand-off, DRC draws or release run. The build
+folder is kept; ``make signoff-eco SIGNOFF_ARGS=--record NUM_THREADS=8``
+in the same clone goes on from the timing ECO's database.

@@ -83,3 +83,4 @@ r26,f6ee215,timing ECO,12.4,0.0,8.4,,1,,,64 cells (59 hold buffers) and 1 resize
 r26,f6ee215,ECO fix,12.4,0.0,8.4,,1,,,each pass routed the 3-pin _040657_ and drew its marker with the 6-pin _033652_ again; stopped in pass 3
 r26,1eca4cb,ECO fix,12.4,0.0,8.4,,0,,,the ECO fix's passes again, then its new last stage: round 1 routed both nets and no marker remained on their shapes
 r26,1eca4cb,sign-off,12.4,0.0,8.45,,0,12516.8,90571,release 1.1 from a clean checkout (stages to the ECO fix at f6ee215): SIGNOFF PASS 28 checks with the lock; 2670 hold cells; then release 1.2's timing ECO stopped on DRT-0218 in its second round (two buffers on the x1 4-input decode OR's net)
+r26,eda0480,timing ECO,12.4,0.0,8.5,,,,,release 1.2 with x2 decode ORs on r26's release 1.1 database: netlist change 52 cells 140 nets (setup +8.3 ps, 4 slew pins); timing ECO one routed round (3 buffers in 2 nets); checker passes 64 then 35 markers on changed nets (40 and 48 nets routed); stopped by the session's end in the checker passes

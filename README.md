@@ -125,9 +125,13 @@ Open, or done otherwise than the plan said:
   4-input address-decode OR's net, whose two loads sat 54 um apart. The
   cause in the router was not found. From eda0480 both decode ORs are x2
   cells, and with them the timing ECO closed in one round. The make at
-  eda0480 was in release 1.2's checker passes when the session ended
-  (64 markers on the changed nets' shapes in the first check, against
-  r25's 51). Release 1.2's figures are still r25's, on run r21's release
+  eda0480 was in release 1.2's checker passes when the session ended,
+  which stopped it: 64 and then 35 markers on the changed nets' shapes
+  in the first two checks (r25: 51 and 24), 40 and then 48 nets routed,
+  22 of them held nets that markers named. So the goal of at most 200
+  rerouted nets may not hold on this build. The build folder is kept, and
+  the same make there goes on from the timing ECO's database. Release
+  1.2's figures are still r25's, on run r21's release
   1.1 build, with x1 decode ORs. The stage times of r26's machine are
   about 0.7 of r21's: release 1.1 to its final database in about 3.6
   hours, its sign-off in 30 minutes, release 1.2's netlist change and

@@ -174,14 +174,14 @@ stopped the make:
 Pass    Markers on the changed nets' shapes (all)      Nets routed  Time
 ======  =============================================  ===========  =======
 2       64 (130 in 68 boxes of 193 tiles)              40           1,235 s
-3       35 (101)                                       48, 22 of
+3       35 (101)                                       48, 22 of    1,311 s
                                                        them held
                                                        nets named
                                                        by a marker
 ======  =============================================  ===========  =======
 
-(r25, on r21's build: 51, 24, 18, 15 and 10 markers.) Pass 2's session peaked
-at 15.3 GB. The passes converge more slowly than r25's, and the nets
+(r25, on r21's build: 51, 24, 18, 15 and 10 markers.) Pass 2's and pass 3's
+sessions peaked at 15.3 and 14.9 GB. The passes converge more slowly than r25's, and the nets
 they route count towards the ECO configuration's goal of at most 200
 rerouted nets (r25: 181), which this build may exceed. Nothing after the
 checker passes ran: no ECO fix, finish, sign-off of release 1.2, own

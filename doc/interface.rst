@@ -4,7 +4,9 @@ Granville-TRQ interface
 This document gives what you see at the ports and registers of
 ``granville_trq``, with enough detail to verify the block from it. The
 arithmetic that turns input levels into output levels is in the specification
-(doc/plan.rst, section Arithmetic). ``ENGINES`` is 2.
+(doc/plan.rst, section Arithmetic). ``ENGINES``, the engine count, is 2 or 3;
+the block as laid out has 2. Fields and values that depend on it are given
+for the parameter.
 
 Ports
 -----
@@ -244,8 +246,9 @@ accepted. Beat 0 has ``out_first`` high.
      - 48
      - header error (``qo`` or ``qt`` was clamped)
 
-All other bits are 0. With ``out_ready`` high and the group's engine free, a
-group's beat 1 is transferred at most 56 cycles after its header. At
+All other bits are 0. With ``out_ready`` high, beats 1 and 2 in the two cycles
+after the header, and the group's engine free, a group's beat 1 is transferred
+at most 56 cycles after its header. At
 ``ENGINES`` = 2 the block sustains one group every 8 cycles with ``in_valid``
 and ``out_ready`` held high.
 
@@ -277,10 +280,8 @@ Evaluate command
 From release 1.2 on, a write with ``CTRL.evaluate`` (bit 16) set evaluates
 the last fullness word again against the lambda table as it stands, so a
 rewritten table takes effect without waiting for the next word. The command
-is timed from cycle e, the ``clk`` cycle in which the write is performed.
-Seen from the ports, cycle e begins at the third rising ``clk`` edge after
-the ``apb_clk`` edge that first samples ``apb_psel`` and ``apb_penable`` high,
-or one cycle later, depending on the synchronizer. The command acts as a
+is timed from cycle e, the ``clk`` cycle in which the write is performed, as
+APB transfers defines it. The command acts as a
 word accepted in cycle e whose value is the last word accepted in cycle e - 1
 or earlier:
 
@@ -347,14 +348,15 @@ with ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4754_5202 (release 1.0 and 1.1), 0x4754_5212 (release 1.2)
+     - 0x4754_5202 (release 1.0 and 1.1), 0x4754_5212 (release 1.2), at
+       ``ENGINES`` = 2
      - identification; 3:0 ``ENGINES``; 7:4 revision (0 in release 1.0 and
        1.1, 1 in release 1.2)
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x0000_0400
-     - 1:0 ``stall``, one bit per engine; 14:8 ``admit`` (1 to 64; 0 admits
+     - ``admit`` = 2 x ``ENGINES`` (0x0000_0400 at ``ENGINES`` = 2)
+     - ``ENGINES``-1:0 ``stall``, one bit per engine; 14:8 ``admit`` (1 to 64; 0 admits
        no group; above 64 is read back as written and acts as 64); 16
        ``evaluate`` (release 1.2 on, reads 0): writing 1 evaluates
        ``FULLNESS`` again
@@ -362,7 +364,7 @@ with ``apb_pslverr``.
      - ``STATUS``
      - RO
      - 0x0000_0300
-     - 1:0 ``stalled``, one bit per engine; 8 ``input_empty``; 9
+     - ``ENGINES``-1:0 ``stalled``, one bit per engine; 8 ``input_empty``; 9
        ``output_empty``
    * - 0x00C
      - ``ERRORS``
@@ -451,17 +453,22 @@ engine's ``STATUS.stalled`` bit is low.
 APB transfers
 -------------
 
-The bridge carries one transfer at a time. It acts on ``apb_psel`` and
-``apb_penable`` both high, holds ``apb_pready`` low until the access has been
-performed in the ``clk`` domain, and then raises it for one ``apb_clk`` cycle
-with ``apb_prdata`` and ``apb_pslverr``. The request and the acknowledge
-each cross through two flip-flops, so ``apb_pready`` rises in the fifth to
-seventh access cycle (``apb_penable`` high), depending on the phase of the
+The bridge carries one transfer at a time. It takes a transfer at the first
+``apb_clk`` edge that samples ``apb_psel`` and ``apb_penable`` high, but no
+earlier than the seventh ``apb_clk`` edge after it took the last one. The
+``clk`` side performs the access in cycle e, which begins at the third rising
+``clk`` edge after the ``apb_clk`` edge at which the bridge takes the
+transfer, or one cycle later, depending on the synchronizer. A read returns
+the register as it stands in cycle e, before a write performed in that cycle
+takes effect. The bridge holds ``apb_pready`` low until the access has been
+performed, and then raises it for one ``apb_clk`` cycle with ``apb_prdata``
+and ``apb_pslverr``. The request and the acknowledge each cross through two
+flip-flops, so ``apb_pready`` rises in the fifth to seventh access cycle (``apb_penable`` high), depending on the phase of the
 two clocks, when no reset intervenes. ``apb_prdata`` is 0 after a write and
 after an error. The ``clk`` side performs two accesses at least 55
 ``clk`` cycles apart, because the bridge takes the next transfer only after
-the acknowledge of the last one has fallen through its synchronizer, at least
-seven ``apb_clk`` edges after the last capture.
+the acknowledge of the last one has fallen through its synchronizer.
+``apb_clk`` may stop between transfers.
 
 Resets
 ------
@@ -531,6 +538,9 @@ First transfer after a reset
      - a transfer with ``apb_psel`` and ``apb_penable`` high from the third
        ``apb_clk`` edge on completes normally; one held on the bus during
        the reset completes after it
+
+The nth ``clk`` cycle after ``rst_n`` rises ends at the nth rising ``clk`` edge
+after the pin rises.
 
 Test mode
 ---------

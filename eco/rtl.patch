@@ -87,7 +87,7 @@ index 5849acf..cf4e274 100644
  
    trq_clock_gate u_gate (
 diff --git a/rtl/trq_regs.sv b/rtl/trq_regs.sv
-index 7817d76..7ddf11b 100644
+index 7817d76..faff1ea 100644
 --- a/rtl/trq_regs.sv
 +++ b/rtl/trq_regs.sv
 @@ -1,7 +1,8 @@
@@ -134,3 +134,32 @@ index 7817d76..7ddf11b 100644
    // Writable registers
  
    logic [6:0]   admit_q;
+@@ -332,17 +344,23 @@ module trq_regs #(
+     end
+   end
+ 
++  // Load a command's answer, no error and no data, when it is issued
+   always_ff @(posedge gated_clk) begin
+-    if (request & ~do_command) begin
++    if (request) begin
+       response_error_q <= request_error;
+       response_rdata_q <= (request_write | request_error) ? 32'd0 : read_value;
+-    end else if (command_done) begin
+-      response_error_q <= 1'b0;
+-      response_rdata_q <= 32'd0;
+     end
+   end
+ 
+-  assign response = response_q;
++  // A reset that takes effect in the cycle of command_done clears the
++  // response register after the write command's RAM write was performed, so
++  // that command answers in this cycle instead. A read command is left to
++  // end with an error, because the reset clears the staging words that it
++  // would have loaded.
++  logic command_cut;
++
++  assign command_cut = rst & command_done & command_write_q;
++  assign response = response_q | command_cut;
+   assign response_error = response_error_q;
+   assign response_rdata = response_rdata_q;
+ 

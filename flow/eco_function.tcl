@@ -1,11 +1,12 @@
 # Granville-TRQ release 1.2 netlist change
 #
-# Adds the evaluate command to release 1.1's routed database as eco/rtl.patch
-# gives it in the RTL. Every flip-flop of the kit has only an inverted
-# output and takes the register's next value at D, so a register's QN net
-# carries the inverse of its value; the nets that synthesis named after a
-# module's ports (request, request_address[9], table_write, fullness[3] and
-# so on) carry true values. A change to a register's next value is made at
+# Adds the evaluate command, and the answer of a rate-table write command cut
+# by a reset, to release 1.1's routed database as eco/rtl.patch gives them in
+# the RTL. Every flip-flop of the kit has only an inverted output and takes
+# the register's next value at D, so a register's QN net carries the inverse
+# of its value; the nets that synthesis named after a module's ports
+# (request, request_address[9], table_write, fullness[3] and so on) carry
+# true values. A change to a register's next value is made at
 # its D pin, and every cell and rewired pin is written to
 # 8_function_cells.txt for the expectation and the run record.
 source flow/corners.tcl
@@ -223,6 +224,98 @@ move_pin [[find_inst u_rate_control.compare_valid_q] findITerm D] $compare_next_
 set gate_next [pin_net u_rate_control.gate_enable_q D]
 set gate_next_new [add_cell OR2x2_ASAP7_75t_R eco_rate_gate_enable Y [list A $gate_next B $evaluate]]
 move_pin [[find_inst u_rate_control.gate_enable_q] findITerm D] $gate_next_new
+
+# Answer a write command cut by a reset
+# The response's error and data registers load on every request, and the
+# response becomes response_q | rst & command_done & command_write_q. Their
+# fine clock gate's enable was (request & ~do_command) | command_done, which
+# still sets response_q. Registers are found by their names without
+# synthesis suffixes.
+proc find_register {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name] && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    stop "eco_function: [llength $found] registers match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc register_qn {pattern} {
+  set net [[[find_register $pattern] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    stop "eco_function: the register matching $pattern has no QN net"
+  }
+  return $net
+}
+
+set busy_n [register_qn {^u_regs\.command_busy_q(\$.*)?$}]
+set write_n [register_qn {^u_regs\.rt_write(\$.*)?$}]
+set engine_0_n [register_qn {^u_regs\.command_engine_q\[0\](\$.*)?$}]
+set engine_1_n [register_qn {^u_regs\.command_engine_q\[1\](\$.*)?$}]
+set done_0_n [register_qn {^g_engine\[0\]\.u_engine\.rt_done(\$.*)?$}]
+set done_1_n [register_qn {^g_engine\[1\]\.u_engine\.rt_done(\$.*)?$}]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Find the response registers' clock gate through the clock buffers
+set response_clock [[[find_register {^u_regs\.response_error(\$.*)?$}] findITerm CLK] getNet]
+set response_gate ""
+while {$response_gate eq ""} {
+  set driver [net_driver $response_clock]
+  if {$driver eq ""} {
+    stop "eco_function: no driver on [$response_clock getName]"
+  }
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set response_gate $driver
+  } else {
+    set response_clock [[$driver findITerm A] getNet]
+  }
+}
+
+# The scan stage joined this fine gate's enable to its coarse gate's in an
+# AND, whose A input is the fine enable
+set joined_and [net_driver [[$response_gate findITerm ENA] getNet]]
+if {$joined_and eq "" || ![string match *_enable_and [$joined_and getName]]} {
+  stop "eco_function: no joining AND in front of [$response_gate getName]"
+}
+set fine_pin [$joined_and findITerm A]
+move_pin $fine_pin $request
+
+# Build rst & command_done & command_write_q from the registers
+# command_done = command_busy_q & ~command_engine_q[1] & rt_done[command_engine_q[0]]
+set engine_0 [add_cell INVx1_ASAP7_75t_R eco_command_engine_inverter Y [list A $engine_0_n]]
+set done_select [add_cell AOI22x1_ASAP7_75t_R eco_command_done_select Y \
+  [list A1 $engine_0 A2 $done_1_n B1 $engine_0_n B2 $done_0_n]]
+set busy_write [add_cell NOR2x1_ASAP7_75t_R eco_command_busy_write Y [list A $busy_n B $write_n]]
+set cut_terms [add_cell AND3x1_ASAP7_75t_R eco_command_cut Y \
+  [list A $core_reset B $engine_1_n C $busy_write]]
+
+# OR the cut into the response at each of its loads
+set response [find_net response]
+set response_loads {}
+foreach iterm [$response getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend response_loads $iterm
+  }
+}
+set response_new [add_cell AO21x1_ASAP7_75t_R eco_response_or Y \
+  [list A1 $cut_terms A2 $done_select B $response]]
+foreach iterm $response_loads {
+  move_pin $iterm $response_new
+}
+puts "eco_function: [$response_gate getName] enabled by request, [llength $response_loads] loads of the response moved"
 puts "eco_function: [llength $new_cells] cells created"
 
 # Place each new cell at the centre of the existing cells that it connects,
@@ -295,16 +388,21 @@ proc nearest_tree_net {net x y} {
   return $best
 }
 
+set tree_pins [list $fine_pin]
 foreach inst $new_cells {
-  lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set nearest [nearest_tree_net $net $x $y]
-    if {$nearest ne $net} {
-      move_pin $iterm $nearest
+    if {![$iterm isOutputSignal]} {
+      lappend tree_pins $iterm
     }
+  }
+}
+foreach iterm $tree_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set nearest [nearest_tree_net $net $x $y]
+  if {$nearest ne $net} {
+    move_pin $iterm $nearest
   }
 }
 

@@ -1,5 +1,5 @@
 diff --git a/tb/granville_trq_tb.sv b/tb/granville_trq_tb.sv
-index 067a45b..3ed4171 100644
+index 067a45b..4fd0b76 100644
 --- a/tb/granville_trq_tb.sv
 +++ b/tb/granville_trq_tb.sv
 @@ -10,6 +10,7 @@ package trq_probe_pkg;
@@ -275,7 +275,7 @@ index 067a45b..3ed4171 100644
      reg_expect(A_ERRORS, 32'd0);
      scan_mode = 1'b0;
      repeat (4) @(posedge clk);
-@@ -2231,6 +2367,52 @@ module granville_trq_tb;
+@@ -2231,6 +2367,161 @@ module granville_trq_tb;
      m_weights[3] = after[7:0];
    endtask
  
@@ -325,10 +325,119 @@ index 067a45b..3ed4171 100644
 +    reg_expect(A_CTRL, CTRL_RESET);
 +  endtask
 +
++  // rst_n that falls offset clk edges after the bridge takes a write command
++  // to row 5 of engine 0, with the old row in the RAM and the new row staged
++  task automatic row_write_cut_by_reset(input int offset, input logic [255:0] old_row, input logic [255:0] new_row,
++                                        output logic error, output logic [255:0] row, output int pready_offset);
++    logic [31:0] word;
++    real apb_edge;
++    real measured_period;
++    real take_time;
++    int unsigned take_edge;
++
++    // Put the old row into the RAM and stage the new one
++    if (!(m_ctrl[0] && m_stalled_seen[0])) stall_engines(2'b01);
++    rate_row_write(0, 5, old_row);
++    for (int j = 0; j < 8; j++) begin
++      if (m_rt_data[j] !== new_row[32*j +: 32]) reg_write(A_RT_DATA + 12'(4 * j), new_row[32*j +: 32]);
++    end
++
++    // Predict the take edge. The transfer starts at the next apb_clk edge and
++    // is taken two edges later. The period is measured because apb_clk edges
++    // fall on whole picoseconds.
++    @(posedge apb_clk);
++    apb_edge = $realtime;
++    @(posedge apb_clk);
++    measured_period = $realtime - apb_edge;
++    take_time = $realtime + 3.0 * measured_period;
++    @(posedge clk);
++    #(period_ns * 0.3);
++    take_edge = cycle + int'($floor((take_time - ($realtime - period_ns * 0.3)) / period_ns));
++
++    // Cut the command
++    fork
++      begin
++        raw_write(A_RT_CMD, 32'h0001_0005, error);
++        pready_offset = int'(cycle) - int'(take_edge);
++      end
++      begin
++        wait_edge(take_edge + offset);
++        rst_n = 1'b0;
++        resets_applied++;
++        repeat (8) @(posedge clk);
++        #(period_ns * 0.3);
++        rst_n = 1'b1;
++      end
++    join
++    wait_core_up();
++
++    // Read the row back
++    stall_engines(2'b01);
++    rate_loaded[0][5] = 0;
++    reg_write(A_RT_CMD, 32'h0000_0005);
++    for (int j = 0; j < 8; j++) begin
++      reg_read(A_RT_DATA + 12'(4 * j), word);
++      row[32*j +: 32] = word;
++    end
++    rate_rows[0][5] = row;
++    rate_loaded[0][5] = 1;
++    m_rt_data = row;
++    m_rt_data_known = 8'hFF;
++  endtask
++
++  // Sweep rst_n from before apb_psel rises to after apb_pready. Rows A and B
++  // differ in their first and last words, and each trial writes the one that
++  // the RAM does not hold.
++  task automatic sweep_row_write_cuts(input int first_offset, input int last_offset);
++    logic [255:0] kept;
++    logic [255:0] row_a;
++    logic [255:0] row_b;
++    logic [255:0] old_row;
++    logic [255:0] new_row;
++    logic [255:0] row;
++    logic error;
++    int unchanged;
++    int written;
++    int pready_offset;
++    int pready_latest;
++    kept = rate_rows[0][5];
++    row_a = full_random_row();
++    row_b = row_a;
++    row_b[31:0] = ~row_a[31:0];
++    row_b[255:224] = ~row_a[255:224];
++    row = kept;
++    unchanged = 0;
++    written = 0;
++    pready_latest = -1000;
++
++    // Cut one write command at each offset
++    for (int offset = first_offset; offset <= last_offset; offset++) begin
++      old_row = (row === row_b) ? row_b : row_a;
++      new_row = (row === row_b) ? row_a : row_b;
++      row_write_cut_by_reset(offset, old_row, new_row, error, row, pready_offset);
++      if (pready_offset > pready_latest) pready_latest = pready_offset;
++      if (error === 1'b1 && row === old_row) begin
++        unchanged++;
++      end else if (error === 1'b0 && row === new_row) begin
++        written++;
++      end else begin
++        fail($sformatf("rate-table write cut by rst_n %0d clk edges after its take ended with pslverr %b and the row %0s",
++                       offset, error, (row === old_row) ? "unchanged" : (row === new_row) ? "written" :
++                       "neither unchanged nor written"));
++      end
++    end
++
++    // Restore the row that the tables were loaded with
++    rate_row_write(0, 5, kept);
++    unstall_engines();
++    note($sformatf("rate-table write cut by rst_n at %0d clk offsets (%0d to %0d, apb_pready by %0d): %0d unchanged with pslverr, %0d written without",
++                   last_offset - first_offset + 1, first_offset, last_offset, pready_latest, unchanged, written));
++  endtask
++
    task automatic test_core_reset();
      logic [31:0] data;
      logic error;
-@@ -2290,6 +2472,13 @@ module granville_trq_tb;
+@@ -2290,6 +2581,16 @@ module granville_trq_tb;
      end
      note("rst_n in each apb_clk cycle of a transfer checked");
  
@@ -339,10 +448,13 @@ index 067a45b..3ed4171 100644
 +    end
 +    note("rst_n in each apb_clk cycle of an evaluate write checked: nothing evaluated");
 +
++    // rst_n in each clk cycle of a rate-table write command
++    sweep_row_write_cuts(-20, 43);
++
      // Set every register away from its reset value
      for (int i = 1; i < 8; i++) reg_write(A_THRESHOLD + 12'(4 * (i - 1)), 32'(i * 5000));
      for (int i = 0; i < 8; i++) reg_write(A_SEGMENT + 12'(4 * i), {16'd100, 16'(500 + 100 * i)});
-@@ -2706,6 +2895,99 @@ module granville_trq_tb;
+@@ -2706,6 +3007,99 @@ module granville_trq_tb;
      compare_file = 0;
      check_counters();
      if (model_mismatches > 0) fail($sformatf("replay: %0d groups where the testbench model and the vectors disagree", model_mismatches));
@@ -442,7 +554,7 @@ index 067a45b..3ed4171 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -2830,6 +3112,8 @@ module granville_trq_tb;
+@@ -2830,6 +3224,8 @@ module granville_trq_tb;
      ram_samples_seen = 0;
      rams_enabled_seen = 0;
      command_pending = 0;
@@ -451,7 +563,7 @@ index 067a45b..3ed4171 100644
      command_unsettled = 0;
      command_ram_cycles = 0;
      apb_fall_edges = 0;
-@@ -2957,6 +3241,9 @@ module granville_trq_tb;
+@@ -2957,6 +3353,9 @@ module granville_trq_tb;
      if (probes) begin
        note($sformatf("probes: %0d idle cycles, %0d cycles with no group held, %0d rate-table commands and %0d admission samples checked",
                       idle_cycles_checked, no_group_cycles_checked, commands_checked, trq_probe_pkg::admission_samples));

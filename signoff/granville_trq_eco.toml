@@ -78,12 +78,12 @@ plusargs = ["+test=idle +probes", "+test=tables +probes"]
 start = "build/granville_trq/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# ECO bounds from the netlist change's own list (eco/expected.toml): 52
+# ECO bounds from the netlist change's own list (eco/expected.toml): 57
 # cells and 140 routed nets, with up to 40 hold and slew cells of the timing
 # ECO and 60 nets of its repair and the checker passes
 [[goal]]
 figure = "cells_added"
-max = 92
+max = 97
 
 [[goal]]
 figure = "nets_rerouted"

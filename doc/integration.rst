@@ -519,7 +519,10 @@ Release 1.2
 
 Release 1.2 adds the evaluate command (``CTRL`` bit 16) and the ``ID``
 revision (bits 7:4, so ``ID`` reads 0x4754_5212), as the interface
-specification gives them (section Evaluate command). Software that never
+specification gives them (section Evaluate command). A rate-table write
+command whose RAM write is performed just before a core reset takes effect
+ends without ``apb_pslverr`` in release 1.2, where release 1.1 ended it with
+an error although the row was written (section Resets). Software that never
 sets the bit sees release 1.1's block apart from the ``ID`` read, so read
 the revision before you use the command. Ports, pins, outline, bumps,
 constraints and port budgets are release 1.1's, and every cell of release
@@ -527,7 +530,7 @@ constraints and port budgets are release 1.1's, and every cell of release
 database (flow/eco_function.tcl), checked against release 1.1's final
 database by the sign-off command's frozen check.
 
-The ECO adds 52 cells in free sites, where fill stood, and routes only the
+The ECO adds 57 cells in free sites, where fill stood, and routes only the
 nets that it changes, with every other net held:
 
 =================================  =====  ====================================
@@ -542,9 +545,14 @@ compare word select                35     32 AO22x1, INVx2, two BUFx4
 segment pick's gate enable         2      NOR2x1, OR2x2
 compare stage's valid              3      NOR2x1, AND3x1, OR2x2
 rate control's coarse gate enable  1      OR2x2
+command answer in a reset          5      INVx1, AOI22x1, NOR2x1, AND3x1, AO21x1
 =================================  =====  ====================================
 
-The two address-decode ORs are x2 cells from commit eda0480 on. Run
+The command answer ORs ``rst & command_done & command_write_q`` into the
+register bank's response at its two loads in the bridge, and the fine
+clock gate of the response's error and data registers takes ``request``
+as its enable, in place of ``(request & ~do_command) | command_done``. The
+two address-decode ORs are x2 cells from commit eda0480 on. Run
 r25's database, built before it, has them as x1 cells, with the 5-input
 OR resized to OR5x2 in place by its timing ECO.
 

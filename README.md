@@ -27,7 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in run r26, SIGNOFF PASS | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | signed off (run r25's final database, SIGNOFF PASS of the ECO's configuration and in its release run), built on run r21's release 1.1 build; from a clean checkout (run r26) not finished | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (run r27 in progress). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -40,15 +40,24 @@ bit: the RTL has not changed.
 
 Release 1.2 adds one command, `CTRL.evaluate`, which evaluates the last
 fullness word again against the lambda table as it stands, and a revision
-in `ID` bits 7:4 (doc/interface.rst, section Evaluate command). It is an
+in `ID` bits 7:4 (doc/interface.rst, section Evaluate command). It also
+ends a rate-table write command whose RAM write was performed just before
+a core reset took effect without `apb_pslverr`, as section Resets of the
+interface requires; release 1.1 ends it with an error. It is an
 ECO of release 1.1's routed database: main's RTL and flow stay release
 1.1's, the RTL, model and bench changes are patches in eco/ that make
 applies to a copy in build/granville_trq_eco/src, and a scripted stage
-(flow/eco_function.tcl) adds 52 cells in free sites and routes only the
+(flow/eco_function.tcl) adds 57 cells in free sites and routes only the
 nets that it changes. No cell of release 1.1 moves, and the pins and
 outline are release 1.1's.
 
 ## Release 1.2: what is closed and what is open
+
+Main's release 1.2 is not signed off. From commit 90f2d46 its ECO carries
+the answer of a rate-table write command cut by a core reset (below), and
+no build of that ECO has reached its sign-off. The figures below, and the
+release 1.2 column under Targets and results, are of the ECO before that
+change, as signed off at commit 63da302.
 
 Release 1.2's figures are those of run r25's final database
 (runs/r25_release_1_2.rst, commit 63da302). Run r25 builds release 1.2 on
@@ -96,7 +105,7 @@ Done on main, each in a commit of its own with its run record:
   `test=core_reset`, and the revision in `test=errors`. Each failed once on
   a planted fault.
 - The netlist change as a scripted stage (flow/eco_function.tcl) that finds
-  every object by query: 52 cells, one of them the scan flip-flop
+  every object by query: 52 cells (57 from 90f2d46), one of them the scan flip-flop
   `u_regs.evaluate_q` on its neighbour's `clk` leaf and stitched into
   chain 3 (680 flip-flops), with 140 nets routed and every other net held.
   Its counts were written down before the run (eco/expected.toml) and are
@@ -113,8 +122,34 @@ Done on main, each in a commit of its own with its run record:
   1.1's final database (ports, pins, pin order, outline, placement) and
   goals on the cells added and nets rerouted.
 
+- A rate-table write command whose RAM write was performed before a core
+  reset took effect ended with `apb_pslverr` when the reset took effect in
+  the cycle of the command's done flag (`rst_n` falling in cycle e): the
+  reset cleared the response register one cycle before it answered, and
+  the bridge answered the acting reset with an error. From 90f2d46 the
+  register bank answers such a write command in that cycle, and loads the
+  response's error and data on every request (eco/rtl.patch); the
+  netlist change moves the response registers' fine clock-gate enable to
+  `request` and adds five cells (doc/integration.rst, section Release
+  1.2). A read command cut in that phase still ends with an error, since
+  the reset clears the staging words it would have loaded; every other
+  access sets its effect and its response at one clock edge. From 5805b91
+  `test=core_reset` cuts a write command with `rst_n` at each of 64 `clk`
+  offsets around its transfer and checks each answer against the row
+  read back. It fails on the RTL before the change, at offset 3
+  (pslverr 1 with the row written), and the bench, coverage (lines
+  100.0%, branches 99.8%) and mutants (90.0% all, 95.0% control) pass on
+  the changed RTL, each run by the sign-off command with `--only`
+  (runs/r27_command_answer_in_reset.rst).
+
 Open, or done otherwise than the plan said:
 
+- The ECO with the command's answer in a reset (90f2d46 on) has not been
+  built: its netlist change was tried only on release 1.1's scan-stage
+  database, and equivalence, timing, the frozen check, routing and the
+  rest of its sign-off have not run on it. Run r27 builds `make
+  signoff-eco` from a clean checkout on a machine that runs the stages
+  about 1.2 times as long as r21's (runs/r27_command_answer_in_reset.rst).
 - Release 1.2 has not been built to its sign-off from a clean checkout,
   so the plan's condition for release 1.2 is not met in full. Run r26
   (runs/r26_clean_checkout.rst) is `make signoff-eco SIGNOFF_ARGS=--record
@@ -305,7 +340,8 @@ applicable checks, the DRC draws with seeds 1 to 5 were clean, and every
 hand-off view was built and read back (runs/r16_eco_checker_passes.rst,
 runs/r16_handoff.rst). Release 1.2's are those of run r25's final database
 (commit 63da302, runs/r25_release_1_2.rst), built on run r21's release 1.1
-build. Release 1.1's are those of run r21's final database
+build, and are of the ECO before main's change to a rate-table command's
+answer in a reset (90f2d46), which has not been built. Release 1.1's are those of run r21's final database
 (commit fa7496c, runs/r21_clean_run_eco_fix.rst).
 
 | Target | Limit | Release 1.0 (run r16; commit 7c8cd78, signed off at 2e28a16) | Release 1.1 (run r21, commit fa7496c) | Release 1.2 (run r25, commit 63da302) |

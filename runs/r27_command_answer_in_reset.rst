@@ -108,3 +108,72 @@ engine 1's ``weighted_sum_q9[81]`` and ``weighted_carry_q9[82]``, where an
 XNOR2x2 drives 17.2 fF at 141 ps slew. So runs at eight threads did not
 repeat exactly on this machine from the global route's setup repair on;
 the cause was not looked for. Hold read +5.4 ps at FF, with no overflow.
+
+Detailed route took 13,329 s at eight threads (r26: 4,753 s, r21: 6,948
+s) and ended with 0 markers after 7 iterations (24,539, 3,443, 2,478, 54,
+9, 9, 0), at 34.2 GB. After fill and extraction, setup read -59.0 ps at SS
+on the two paths above and hold +0.8 ps at FF, with 21 pins over their
+slew limit::
+
+    route: setup at ss, WNS -59.0 ps, TNS -98.1 ps
+    route: hold at ff, WNS 0.8 ps, TNS 0.0 ps
+
+The timing ECO's first round swapped 15 cells, added 8 and resized one,
+routed 17 nets with no marker and extracted setup +3.7 ps and hold +2.6 ps.
+Its second round swapped two clock buffers (hold +4.0 ps, under the 5 ps
+that the ECO must leave) and then crashed in the hold repair::
+
+    eco_swap: round 2, 2 cells swapped; setup 4.8 ps at SS, hold 4.0 ps at FF, ...
+    [INFO RSZ-0046] Found 78 endpoints with hold violations.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     5# drt::TritonRoute::updateDirtyPAData()
+     6# grt::GlobalRouter::updateDirtyRoutes(bool)
+     7# est::EstimateParasitics::updateParasitics()
+     8# rsz::RepairHold::repairHoldPass(...)
+    eco 705.12 s 12219208 kB
+
+This is the crash of run r15 that flow/eco.tcl meant to avoid by setting
+the parasitics source to placement when it opens a round that adds cells.
+The stack shows the estimate still updating the global router's dirty
+routes after the first round's route, so the setting does not keep the
+repair off that path. In r21 the ECO closed in one routed round and never
+reached a second round's hold repair; in r26 release 1.2's timing ECO
+stopped in its second round too (DRT-0218). The make stopped
+there: r27 has no release 1.1 ECO database, so release 1.2 was not built
+and nothing was signed off. The fix (each round in an OpenROAD session of
+its own, or no hold repair after a routed round) was not made this run.
+
+Netlist change on the routed database
+-------------------------------------
+
+To try the netlist change beyond the scan stage, flow/eco_function.tcl
+ran by hand (with make's environment) on a copy of r27's release 1.1
+database after detailed route (8_route.odb, before the timing ECO), in a
+build folder of its own::
+
+    eco_function: _144647_ enabled by request, 2 loads of the response moved
+    eco_function: 57 cells created
+    eco_function: u_regs.evaluate_q on clknet_leaf_19_clk_regs, scan link ahead of u_regs.gate_enable_q (18.05 um away)
+    eco_function: 153 nets routed again, 4 DRC markers from the router
+    eco_function: setup -59.0 ps at SS, hold 0.8 ps at FF, 22 pins over their slew limit
+
+Setup and hold are those of the database before the change (the two
+engine paths above); one pin over its slew limit is new. It took 1,416 s
+and 12.9 GB beside the timing ECO. The ECO's goal on rerouted nets
+follows the 153 nets (213 with the allowance of 60). Equivalence and the
+rest of the ECO's sign-off were not run on this trial.
+
+Figures
+-------
+
+==========================  ==============  ==============  ==============
+Figure                      r27             r26             r21
+==========================  ==============  ==============  ==============
+Global route, setup at SS   -57.1 ps        -1.6 ps         -1.6 ps
+Detailed route              13,329 s        4,753 s         6,948 s
+Setup after fill, SS        -59.0 ps        +11.8 ps        +8.4 ps
+Hold after fill, FF         +0.8 ps         -1.4 ps         -1.1 ps
+Timing ECO, setup / hold    crashed in      +12.4 / +8.4    +8.1 / +7.9
+                            round 2
+==========================  ==============  ==============  ==============

@@ -84,3 +84,7 @@ r26,f6ee215,ECO fix,12.4,0.0,8.4,,1,,,each pass routed the 3-pin _040657_ and dr
 r26,1eca4cb,ECO fix,12.4,0.0,8.4,,0,,,the ECO fix's passes again, then its new last stage: round 1 routed both nets and no marker remained on their shapes
 r26,1eca4cb,sign-off,12.4,0.0,8.45,,0,12516.8,90571,release 1.1 from a clean checkout (stages to the ECO fix at f6ee215): SIGNOFF PASS 28 checks with the lock; 2670 hold cells; then release 1.2's timing ECO stopped on DRT-0218 in its second round (two buffers on the x1 4-input decode OR's net)
 r26,eda0480,timing ECO,12.4,0.0,8.5,,,,,release 1.2 with x2 decode ORs on r26's release 1.1 database: netlist change 52 cells 140 nets (setup +8.3 ps, 4 slew pins); timing ECO one routed round (3 buffers in 2 nets); checker passes 64 then 35 markers on changed nets (40 and 48 nets routed); stopped by the session's end in the checker passes
+r27,b361605,global route,-57.1,-0.108,5.4,0,,,,release 1.1 from a clean checkout on a slower machine: tree as r21 and r26; global route differs from the first repair on (-3.6 ps after the second route; r21 -1.6)
+r27,b361605,detailed route,-59.0,-0.098,0.8,,0,,,13329 s at 8 threads; 0 markers after 7 iterations; 34.2 GB; 21 slew pins
+r27,b361605,timing ECO,4.8,0.0,4.0,,0,,,round 1 setup +3.7 hold +2.6 extracted; round 2 crashed (signal 11 in GlobalRouter::addDirtyNet during repair_timing -hold); make stopped; release 1.2 not built
+r27,edd8bf1,netlist change trial,-59.0,-0.098,0.8,,4,,,release 1.2 netlist change by hand on r27's 8_route.odb: 57 cells; 153 nets routed; 4 router markers; 22 slew pins

@@ -27,7 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in run r26, SIGNOFF PASS | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (run r27 in progress). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (run r27 stopped in release 1.1's timing ECO). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -145,11 +145,24 @@ Done on main, each in a commit of its own with its run record:
 Open, or done otherwise than the plan said:
 
 - The ECO with the command's answer in a reset (90f2d46 on) has not been
-  built: its netlist change was tried only on release 1.1's scan-stage
-  database, and equivalence, timing, the frozen check, routing and the
-  rest of its sign-off have not run on it. Run r27 builds `make
-  signoff-eco` from a clean checkout on a machine that runs the stages
-  about 1.2 times as long as r21's (runs/r27_command_answer_in_reset.rst).
+  built, and equivalence, timing, the frozen check, routing and the rest
+  of its sign-off have not run on it. Run r27
+  (runs/r27_command_answer_in_reset.rst) is `make signoff-eco` from a
+  clean checkout on a machine that ran the stages up to 2.8 times as
+  long as r26's (detailed route 13,329 s). Release 1.1's stages differed
+  from r21's and r26's from the global route's setup repair on (setup
+  -59.0 ps at SS after the detailed route, on two paths into engine 1's
+  quantizer), and its timing ECO crashed in its second round's hold
+  repair (signal 11 in the global router's `addDirtyNet`, the crash of run
+  r15 that the ECO's placement parasitics were meant to avoid), after a
+  first round that reached setup +3.7 ps and hold +2.6 ps. So release 1.1
+  has no final database in r27 and release 1.2 was not built on it. The
+  netlist change, run by hand on a copy of r27's routed release 1.1
+  database, found every object, added its 57 cells and routed 153 nets
+  with 4 router markers; the goal on rerouted nets follows it (213).
+- The timing ECO's second round is not robust: in r27 release 1.1's
+  crashed, and in r26 release 1.2's stopped on DRT-0218. Running each
+  round in an OpenROAD session of its own was not tried.
 - Release 1.2 has not been built to its sign-off from a clean checkout,
   so the plan's condition for release 1.2 is not met in full. Run r26
   (runs/r26_clean_checkout.rst) is `make signoff-eco SIGNOFF_ARGS=--record

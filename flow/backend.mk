@@ -43,7 +43,8 @@ export ECO_SWAP_HOLD_MARGIN_PS ?= 5
 # with every other net held (flow/eco_route.tcl): about two minutes for a
 # few nets on run r14's database, against hours for the block's reroute.
 export ECO_NEW_CELLS ?= 1
-# Rounds of the ECO at most, each extracted before the next
+# Rounds of the ECO at most, each extracted before the next and each a
+# session of its own (flow/eco.tcl)
 export ECO_ROUNDS ?= 3
 # Passes of the router's checker around the changed nets after the ECO's
 # rounds (flow/eco_drc.tcl), each a session of its own that routes the
@@ -112,10 +113,16 @@ $(OUT_DIR)/8_route.odb: $(OUT_DIR)/8_drt.odb $(HASH_DIR)/fill
 
 $(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco
 	@echo "timing ECO"
-	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f 'eco %e s %M kB' \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOG_DIR)/8_eco.log 2>&1 \
-	  || { rm -f $@; exit 1; }
-	@grep -E '^eco:' $(LOG_DIR)/8_eco.log
+	@rm -f $@ $(OUT_DIR)/8_eco_status.txt
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  log=$(LOG_DIR)/8_eco.log; [ $$round = 1 ] || log=$(LOG_DIR)/8_eco_round$$round.log; \
+	  NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=$$round /usr/bin/time -f "eco round $$round %e s %M kB" \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $$log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $$log; rm -f $@; exit 1; }; \
+	  grep -E '^eco:' $$log; \
+	  [ "$$(cat $(OUT_DIR)/8_eco_status.txt)" = next ] || break; \
+	done; \
+	[ "$$(cat $(OUT_DIR)/8_eco_status.txt)" = done ] || { echo "eco: the rounds did not end"; rm -f $@; exit 1; }
 	@if [ -s $(OUT_DIR)/8_eco_changed.txt ]; then \
 	  for pass in $$(seq 2 $$(($(ECO_DRC_PASSES) + 1))); do \
 	    NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco pass $$pass %e s %M kB" \

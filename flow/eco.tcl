@@ -12,6 +12,17 @@
 # then extracts, and the next round starts from those parasitics, since new
 # clock buffers change what the estimate before the route showed (run r15:
 # hold +2.3 ps estimated, -3.4 ps extracted). ECO_ROUNDS bounds the rounds.
+#
+# Each round is a session of its own: ECO_ROUND names it, and make runs the
+# sessions in turn while this script leaves the status `next` in
+# 8_eco_status.txt. A round after a routed round reads that round's
+# database (8_eco_round.odb) and extraction (8_eco.spef), the nets changed
+# so far (8_eco_changed.txt) and every net's wire size at the start
+# (8_eco_start_wires.txt). In one session, the global and detailed routers
+# keep the state of the round before: the hold repair of a second round
+# crashed in the global router's update of dirty nets (signal 11 in
+# GlobalRouter::addDirtyNet, runs r15 and r27), and the detailed router keeps
+# its design from its first route (flow/eco_drc.tcl).
 source flow/corners.tcl
 source flow/eco_swap.tcl
 source flow/eco_route.tcl
@@ -21,9 +32,12 @@ source flow/eco_route.tcl
 # The incremental global router is not started: it removes the wires of the
 # nets of every cell swapped while it runs (run r15). The repair estimates
 # the nets that it changes from their placement; every other net keeps its
-# extracted parasitics. (With the global router's routes as the source, the
-# hold repair of a second round crashed in the detailed router's pin access
-# update, signal 11 in GlobalRouter::addDirtyNet, run r15.)
+# extracted parasitics. repair_timing itself sets the source to the
+# detailed routes whenever every net has a wire (design_is_routed), as
+# before a round whose first repair is the hold repair, and that source
+# starts the incremental global router, whose update of dirty nets crashed
+# (signal 11 in GlobalRouter::addDirtyNet, runs r15 and r27). The ECO's
+# repairs therefore run through eco_repair_timing, which keeps the source.
 proc eco_open_cell_round {} {
   est::set_parasitics_src placement
   set block [ord::get_db_block]
@@ -53,35 +67,97 @@ proc eco_figures {} {
   }
 }
 
+# repair_timing with the parasitics source of eco_open_cell_round: while it
+# runs, design_is_routed answers 0, so that repair_timing leaves the source
+# as it is
+proc eco_repair_timing {args} {
+  est::set_parasitics_src placement
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} { return 0 }
+  set failed [catch {repair_timing {*}$args} message]
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
+  if {$failed} {
+    error $message
+  }
+  return $message
+}
+
+# The changed nets and the status for make, at the end of a session
+proc eco_write_changed {changed} {
+  set file [open $::out_dir/8_eco_changed.txt w]
+  foreach name [dict keys $changed] {
+    puts $file $name
+  }
+  close $file
+}
+proc eco_write_status {status} {
+  set file [open $::out_dir/8_eco_status.txt w]
+  puts $file $status
+  close $file
+}
+
 proc eco_met {setup hold slew_pins slow_clock_pins} {
   return [expr {$setup >= 0 && $hold >= $::env(ECO_SWAP_HOLD_MARGIN_PS) && $slew_pins == 0 && $slow_clock_pins == 0}]
 }
 
-load_routing_stage $out_dir/8_route.odb
-set block [ord::get_db_block]
-read_spef -corner ss $out_dir/8_route.spef
-read_spef -corner ff $out_dir/8_route.spef
-report_corner_timing eco_before
-
-eco_figures
-puts "eco_before: $slew_pins pins over their slew limit, $slow_clock_pins register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
-if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
-  puts "eco: setup, hold and slew met on extracted wires, database unchanged"
-  save_stage 8_eco
-  close [open $out_dir/8_eco_changed.txt w]
-  exit
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set start_odb $out_dir/8_route.odb
+  set start_spef $out_dir/8_route.spef
+} else {
+  set start_odb $out_dir/8_eco_round.odb
+  set start_spef $out_dir/8_eco.spef
 }
-
-# Every net's wire size at the start: a net that no round changes must end
-# with the same wire
-set initial_sizes [eco_wire_sizes]
-set ever_changed [dict create]
+load_routing_stage $start_odb
+set block [ord::get_db_block]
+read_spef -corner ss $start_spef
+read_spef -corner ff $start_spef
 set fillers {}
 foreach flavor {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-set routed_rounds 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+
+if {$round == 1} {
+  report_corner_timing eco_before
+  eco_figures
+  puts "eco_before: $slew_pins pins over their slew limit, $slow_clock_pins register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
+  if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
+    puts "eco: setup, hold and slew met on extracted wires, database unchanged"
+    save_stage 8_eco
+    eco_write_changed {}
+    eco_write_status done
+    exit
+  }
+  # Every net's wire size at the start: a net that no round changes must end
+  # with the same wire
+  set initial_sizes [eco_wire_sizes]
+  set file [open $out_dir/8_eco_start_wires.txt w]
+  dict for {name size} $initial_sizes {
+    puts $file [list $name $size]
+  }
+  close $file
+  set ever_changed [dict create]
+} else {
+  set initial_sizes [dict create]
+  set file [open $out_dir/8_eco_start_wires.txt]
+  foreach line [split [string trimright [read $file] \n] \n] {
+    dict set initial_sizes [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  set ever_changed [dict create]
+  set file [open $out_dir/8_eco_changed.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set ever_changed $name [$block findNet $name]
+  }
+  close $file
+  puts "eco: round $round from the routed and extracted database of round [expr {$round - 1}], [dict size $ever_changed] nets changed so far"
+}
+# Every round before this one was routed: a session goes on to the next
+# round only after a routed round
+set routed_rounds [expr {$round - 1}]
+set next_round 0
+foreach round [list $round] {
   # Threshold-voltage swaps need no new cell and no new wire, so they come
   # first. New cells follow only for what the swaps leave. (Before the
   # route of changed nets alone, every new cell cost a detailed route of the
@@ -134,7 +210,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       incr clock_buffers
     }
     if {$setup < 0} {
-      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+      eco_repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
   }
 
@@ -149,7 +225,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       eco_open_cell_round
       set cell_round 1
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+    eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   }
   if {!$cell_round} {
     puts "eco: round $round, threshold-voltage swaps alone, no cell moved and no net routed again"
@@ -258,15 +334,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[eco_met $setup $hold $slew_pins $slow_clock_pins]} {
     break
   }
+  set next_round [expr {$round < $::env(ECO_ROUNDS)}]
+}
+if {$next_round} {
+  write_db $out_dir/8_eco_round.odb
+  eco_write_changed $ever_changed
+  eco_write_status next
+  puts "eco: round $round routed and extracted, round [expr {$round + 1}] follows in a session of its own"
+  exit
 }
 eco_check_wires $initial_sizes $ever_changed
 save_stage 8_eco
 # The changed nets, for the checker's passes (flow/eco_drc.tcl)
-set file [open $out_dir/8_eco_changed.txt w]
-foreach name [dict keys $ever_changed] {
-  puts $file $name
-}
-close $file
+eco_write_changed $ever_changed
+file delete $out_dir/8_eco_round.odb
 if {$routed_rounds == 0} {
   eco_extract_and_report eco
 } else {
@@ -276,3 +357,4 @@ if {$routed_rounds == 0} {
 eco_figures
 puts [format "eco: %d routed rounds; setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their slew limit, %d register clock pins over %s ps at SS" \
   $routed_rounds $setup $hold $slew_pins $slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]
+eco_write_status done

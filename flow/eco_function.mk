@@ -64,10 +64,16 @@ eco-finish: $(ECO_OUT)/final.gds
 
 $(ECO_OUT)/8_eco.odb: $(ECO_OUT)/8_route.odb flow/eco.tcl flow/eco_function_timing.tcl flow/eco_swap.tcl
 	@echo "release 1.2 timing ECO"
-	rm -f $(ECO_OUT)/8_eco_passes.txt
-	$(ECO_ENV) /usr/bin/time -f 'eco timing %e s %M kB' $(ECO_OPENROAD) flow/eco_function_timing.tcl \
-	  > $(ECO_OUT)/logs/8_eco.log 2>&1 || { rm -f $@; exit 1; }
-	@grep -E '^(eco|eco_function_timing):' $(ECO_OUT)/logs/8_eco.log
+	rm -f $@ $(ECO_OUT)/8_eco_passes.txt $(ECO_OUT)/8_eco_status.txt
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  log=$(ECO_OUT)/logs/8_eco.log; [ $$round = 1 ] || log=$(ECO_OUT)/logs/8_eco_round$$round.log; \
+	  $(ECO_ENV) ECO_ROUND=$$round /usr/bin/time -f "eco timing round $$round %e s %M kB" \
+	    $(ECO_OPENROAD) flow/eco_function_timing.tcl > $$log 2>&1 \
+	    || { grep -E '^(eco|ERROR)' $$log; rm -f $@; exit 1; }; \
+	  grep -E '^(eco|eco_function_timing):' $$log; \
+	  [ "$$(cat $(ECO_OUT)/8_eco_status.txt)" = next ] || break; \
+	done; \
+	[ "$$(cat $(ECO_OUT)/8_eco_status.txt)" = done ] || { echo "eco: the rounds did not end"; rm -f $@; exit 1; }
 	@[ -e $(ECO_OUT)/8_eco.spef ] || cp $(ECO_OUT)/8_route.spef $(ECO_OUT)/8_eco.spef
 	sort -u $(ECO_OUT)/8_eco_changed.txt $(ECO_OUT)/8_function_changed.txt > $(ECO_OUT)/8_eco_changed.new
 	mv $(ECO_OUT)/8_eco_changed.new $(ECO_OUT)/8_eco_changed.txt

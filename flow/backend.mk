@@ -46,6 +46,14 @@ export ECO_NEW_CELLS ?= 1
 # Rounds of the ECO at most, each extracted before the next and each a
 # session of its own (flow/eco.tcl)
 export ECO_ROUNDS ?= 3
+# Iterations of each detailed route of the ECO's changed nets, in its
+# rounds, checker passes, fix passes and last stage. With every other net
+# held, the router's count stops falling early and then swings: in run
+# r23's second checker pass it fell to 15 by the 12th iteration and stayed
+# between 13 and 26 up to the 64th, half an hour later; in run r28's it
+# fell from 133 to 6 by the 6th and swung between 6 and 12 up to the 51st,
+# 40 minutes later. What a route leaves is the next check's to find.
+export ECO_ROUTE_ITERATIONS ?= 16
 # Passes of the router's checker around the changed nets after the ECO's
 # rounds (flow/eco_drc.tcl), each a session of its own that routes the
 # changed nets of any marker again around it. The router does not apply the
@@ -78,8 +86,8 @@ $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS HOLD_CELLS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
-$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES))
-$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl flow/eco_function_last.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES ECO_FIX_LAST_ROUNDS))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES ECO_ROUTE_ITERATIONS))
+$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl flow/eco_function_last.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES ECO_FIX_LAST_ROUNDS ECO_ROUTE_ITERATIONS))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco eco-fix finish signoff

@@ -314,7 +314,8 @@ foreach round [list $round] {
     }
   }
   puts "eco: $access_points access points of the earlier route removed"
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]
   if {$failed} {
     stop "detailed route of the changed nets failed: $message"
   }

@@ -130,7 +130,8 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-if {[catch {detailed_route -output_drc $report_dir/eco_drc_pass$pass.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $report_dir/eco_drc_pass$pass.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]} {
   stop "detailed route of the marked changed nets failed: $message"
 }
 foreach obstruction $obstructions {

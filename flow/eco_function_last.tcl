@@ -125,7 +125,8 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-if {[catch {detailed_route -output_drc $report_dir/eco_last_drc_round$round.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $report_dir/eco_last_drc_round$round.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]} {
   stop "eco_last: detailed route of the marked nets failed: $message"
 }
 foreach obstruction $obstructions {

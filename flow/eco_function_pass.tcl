@@ -3,8 +3,8 @@
 # Runs release 1.1's pass script, ECO_PASS_SCRIPT (flow/eco_drc.tcl or
 # flow/eco_fix.tcl), unchanged, except that its checker session is
 # flow/eco_function_check_drc.tcl, which checks tiles along the changed
-# nets' wires instead of boxes over their pins, and that its detailed route
-# stops after 16 iterations.
+# nets' wires instead of boxes over their pins. Its detailed route stops
+# after ECO_ROUTE_ITERATIONS iterations, as release 1.1's (flow/backend.mk).
 
 # Point the checker at the tiled session once flow/eco_route.tcl is read
 rename source tcl_source
@@ -20,15 +20,6 @@ proc source {file} {
   }
   proc ::eco_check_drc_saved [info args eco_check_drc_saved] $tiled
   puts "eco_function_pass: the checker runs in tiles (flow/eco_function_check_drc.tcl)"
-}
-
-# Stop each pass's detailed route after 16 iterations. In run r23's second
-# checker pass the router's own count fell to 15 by the 12th iteration and
-# stayed between 13 and 26 up to the 64th, half an hour later; what it
-# leaves is the next check's to find.
-rename detailed_route flow_detailed_route
-proc detailed_route {args} {
-  uplevel 1 [list flow_detailed_route -droute_end_iter 16 {*}$args]
 }
 
 source $::env(ECO_PASS_SCRIPT)

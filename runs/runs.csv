@@ -88,3 +88,6 @@ r27,b361605,global route,-57.1,-0.108,5.4,0,,,,release 1.1 from a clean checkout
 r27,b361605,detailed route,-59.0,-0.098,0.8,,0,,,13329 s at 8 threads; 0 markers after 7 iterations; 34.2 GB; 21 slew pins
 r27,b361605,timing ECO,4.8,0.0,4.0,,0,,,round 1 setup +3.7 hold +2.6 extracted; round 2 crashed (signal 11 in GlobalRouter::addDirtyNet during repair_timing -hold); make stopped; release 1.2 not built
 r27,edd8bf1,netlist change trial,-59.0,-0.098,0.8,,4,,,release 1.2 netlist change by hand on r27's 8_route.odb: 57 cells; 153 nets routed; 4 router markers; 22 slew pins
+r28,0f2152f,timing ECO,4.8,0.0,9.5,,3,,,make signoff-eco on r27's build (stages to fill from r27): each ECO round a session of its own with repairs on the placement source; round 2 inserted 79 hold buffers without a crash; first checker pass ran 64 router iterations in 3907 s (6 to 12 markers from the 6th on); stopped for the iteration bound
+r28,a6a2e08,timing ECO,4.8,0.0,9.5,,13,,,ECO again with 16 router iterations: rounds as at 0f2152f (87 cells added in two rounds; 174 nets routed; 678 s and 1363 s); checker passes 50 16 22 5 13 markers on changed nets in about 1500 s each at up to 46.3 GB; ended open with 13 markers for the ECO fix
+r28,a6a2e08,ECO fix,4.9,0.0,9.5,,15,,,fix pass 1 (1741 s) routed 9 nets; the check before pass 2 found 15 markers on changed nets; pass 2 1404 s; stopped in pass 3; no final database; release 1.1 sign-off and release 1.2 not run

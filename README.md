@@ -27,7 +27,7 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
 | 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in run r26, SIGNOFF PASS | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (run r27 stopped in release 1.1's timing ECO). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (runs r27 and r28 stopped in release 1.1's timing ECO and its fix). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -160,9 +160,27 @@ Open, or done otherwise than the plan said:
   netlist change, run by hand on a copy of r27's routed release 1.1
   database, found every object, added its 57 cells and routed 153 nets
   with 4 router markers; the goal on rerouted nets follows it (213).
-- The timing ECO's second round is not robust: in r27 release 1.1's
-  crashed, and in r26 release 1.2's stopped on DRT-0218. Running each
-  round in an OpenROAD session of its own was not tried.
+  Run r28 (runs/r28_eco_round_sessions.rst) took r27's build on from its
+  routed database with the changes below: release 1.1's timing ECO ended
+  its two rounds with setup +4.8 ps at SS and hold +9.5 ps at FF (87
+  cells added, 174 nets routed), and five checker passes of about 25
+  minutes each left 13 markers on the changed nets' shapes for the ECO
+  fix, whose third pass was running when the make was stopped (15
+  markers before its second). Release 1.1's sign-off on that database
+  and the whole of release 1.2 have not run. The build folder is kept,
+  and the same make there goes on from the ECO's database.
+- The timing ECO's second round crashed in r27 because OpenROAD's
+  `repair_timing` takes the detailed routes as the parasitics source
+  whenever every net has a wire, overriding the placement source that the
+  ECO sets, and that source runs the incremental global router. From
+  0f2152f the ECO's repairs keep the placement source and each round is
+  an OpenROAD session of its own, and from a6a2e08 each of the ECO's
+  detailed routes stops after 16 iterations. In run r28
+  (runs/r28_eco_round_sessions.rst) release 1.1's second round, on r27's
+  routed database, inserted 79 hold buffers without a crash and ended
+  with setup +4.8 ps at SS and hold +9.5 ps at FF. In r26 release 1.2's
+  second round stopped on DRT-0218 (below); whether a round in a session
+  of its own meets it was not tried.
 - Release 1.2 has not been built to its sign-off from a clean checkout,
   so the plan's condition for release 1.2 is not met in full. Run r26
   (runs/r26_clean_checkout.rst) is `make signoff-eco SIGNOFF_ARGS=--record
@@ -407,7 +425,10 @@ check lets the synthesized netlist hold 1.5 times that.
   4 GB; release 1.1's flow keeps its boxes, since its scripts stay as
   they were signed off. In run r26 its checker sessions again took
   45.5 GB, and the machine's memory in use peaked at 46,952 MB of
-  48,327 MB, so a route with wider boxes could run out of memory.
+  48,327 MB, so a route with wider boxes could run out of memory. In run
+  r28, with 174 to 199 changed nets in two or three boxes, they peaked at
+  46.3 GB and left 686 MB of the machine free, and a 24 GB swap file was
+  added to the machine (outside the repository) for the later passes.
 - The router stopped on DRT-0218 in release 1.2's timing ECO in run r26
   ("Guide is not connected to design", with both pins of the net reported
   as not covered by its guides, though the guides printed before the
@@ -486,7 +507,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco eco-fix finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, the ECO fix of any router's checker markers that the ECO leaves open (flow/eco_fix.tcl), and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds and `ECO_DRC_PASSES` its routes |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds, each an OpenROAD session of its own, `ECO_DRC_PASSES` its checker passes and `ECO_ROUTE_ITERATIONS` (16) the iterations of each of its detailed routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench); release 1.1's sign-off and own checks run beside the ECO's stages, and release 1.2's own checks beside its sign-off, with their logs in build/ |
 | `make eco-src` | release 1.1's RTL, model and bench copied to build/granville_trq_eco/src with eco/'s patches applied |

@@ -63,7 +63,15 @@ export ECO_ROUTE_ITERATIONS ?= 16
 # names join the changed nets (run r20: a short to a held net stayed through
 # two passes of the changed net alone). Markers left after the last pass are
 # printed as open and go to the ECO fix below (run r21: the passes moved
-# two markers from net to net and left two open).
+# two markers from net to net and left two open). The passes, the ECO fix
+# and its last stage run their scripts through flow/eco_function_pass.tcl,
+# whose checker session checks 5 um tiles along the changed nets' wires
+# (flow/eco_function_check_drc.tcl) instead of boxes over their pins
+# (flow/eco_check_drc.tcl), as release 1.2's passes do: in run r28 the
+# boxes of release 1.1's 174 changed nets took each checker pass to about
+# 1,500 s and 46.3 GB, on a machine of 47 GB, where release 1.2's tiled
+# passes of run r25 took about 740 s and at most 15.4 GB. Both keep only
+# the markers on a changed net's shapes.
 export ECO_DRC_PASSES ?= 5
 # Passes of the ECO fix (flow/eco_fix.tcl) when the checker passes leave
 # markers open: each routes one net of each marker that is not a short,
@@ -86,8 +94,8 @@ $(eval $(call stamp,cts,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/cts.tcl flow
 $(eval $(call stamp,grt,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS HOLD_MARGIN_PS HOLD_CELLS))
 $(eval $(call stamp,route,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/route.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER))
 $(eval $(call stamp,fill,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/fill.tcl,$(KIT_SETTINGS)))
-$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES ECO_ROUTE_ITERATIONS))
-$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl flow/eco_function_last.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES ECO_FIX_LAST_ROUNDS ECO_ROUTE_ITERATIONS))
+$(eval $(call stamp,eco,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_drc.tcl flow/eco_function_pass.tcl flow/eco_function_check_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_CLOCK_SLEW_PS ECO_SWAP_HOLD_MARGIN_PS ECO_NEW_CELLS ECO_ROUNDS ECO_DRC_PASSES ECO_ROUTE_ITERATIONS))
+$(eval $(call stamp,eco_fix,$(COMMON) flow/corners.tcl $(FUNC_SDC) flow/eco_swap.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check_drc.tcl flow/eco_fix.tcl flow/eco_function_last.tcl flow/eco_function_pass.tcl flow/eco_function_check_drc.tcl,$(KIT_SETTINGS) MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER MIN_CLOCK_LAYER ECO_CLOCK_SLEW_PS ECO_FIX_PASSES ECO_FIX_LAST_ROUNDS ECO_ROUTE_ITERATIONS))
 $(eval $(call stamp,finish,$(COMMON) $(FUNC_SDC) flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py,$(KIT_SETTINGS)))
 
 .PHONY: cts grt route eco eco-fix finish signoff
@@ -133,8 +141,8 @@ $(OUT_DIR)/8_eco.odb: $(OUT_DIR)/8_route.odb $(HASH_DIR)/eco
 	[ "$$(cat $(OUT_DIR)/8_eco_status.txt)" = done ] || { echo "eco: the rounds did not end"; rm -f $@; exit 1; }
 	@if [ -s $(OUT_DIR)/8_eco_changed.txt ]; then \
 	  for pass in $$(seq 2 $$(($(ECO_DRC_PASSES) + 1))); do \
-	    NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco pass $$pass %e s %M kB" \
-	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_drc.tcl > $(LOG_DIR)/8_eco_pass$$pass.log 2>&1 \
+	    NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass ECO_PASS_SCRIPT=flow/eco_drc.tcl /usr/bin/time -f "eco pass $$pass %e s %M kB" \
+	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function_pass.tcl > $(LOG_DIR)/8_eco_pass$$pass.log 2>&1 \
 	      || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_pass$$pass.log; rm -f $@; exit 1; }; \
 	    grep -E '^eco' $(LOG_DIR)/8_eco_pass$$pass.log; \
 	    [ "$$(cat $(OUT_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
@@ -155,8 +163,9 @@ $(OUT_DIR)/8_eco_fix.odb: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/eco_fix
 	mkdir -p $(ECO_FIX_DIR)/logs; \
 	cp $(OUT_DIR)/8_eco.odb $(OUT_DIR)/8_eco.v $(OUT_DIR)/8_eco.spef $(OUT_DIR)/8_eco_changed.txt $(ECO_FIX_DIR)/; \
 	for pass in $$(seq 1 $$(($(ECO_FIX_PASSES) + 1))); do \
-	  OUT_DIR=$(ECO_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
-	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_fix.tcl > $(LOG_DIR)/8_eco_fix_pass$$pass.log 2>&1 \
+	  OUT_DIR=$(ECO_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_PASS=$$pass ECO_PASS_SCRIPT=flow/eco_fix.tcl \
+	    /usr/bin/time -f "eco_fix pass $$pass %e s %M kB" \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function_pass.tcl > $(LOG_DIR)/8_eco_fix_pass$$pass.log 2>&1 \
 	    || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_fix_pass$$pass.log; exit 1; }; \
 	  grep -E '^eco' $(LOG_DIR)/8_eco_fix_pass$$pass.log; \
 	  [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = routed ] || break; \
@@ -165,8 +174,8 @@ $(OUT_DIR)/8_eco_fix.odb: $(OUT_DIR)/8_eco.odb $(HASH_DIR)/eco_fix
 	  report=$(ECO_FIX_DIR)/reports/eco_fix_check_pass$$pass.rpt; \
 	  for round in $$(seq 1 $(ECO_FIX_LAST_ROUNDS)); do \
 	    OUT_DIR=$(ECO_FIX_DIR) NUM_THREADS=$(ROUTE_THREADS) ECO_LAST_ROUND=$$round ECO_LAST_REPORT=$$report \
-	      /usr/bin/time -f "eco_fix last round $$round %e s %M kB" \
-	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function_last.tcl > $(LOG_DIR)/8_eco_fix_last_round$$round.log 2>&1 \
+	      ECO_PASS_SCRIPT=flow/eco_function_last.tcl /usr/bin/time -f "eco_fix last round $$round %e s %M kB" \
+	      openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_function_pass.tcl > $(LOG_DIR)/8_eco_fix_last_round$$round.log 2>&1 \
 	      || { grep -E '^(eco|ERROR)' $(LOG_DIR)/8_eco_fix_last_round$$round.log; exit 1; }; \
 	    grep -E '^eco' $(LOG_DIR)/8_eco_fix_last_round$$round.log; \
 	    [ "$$(cat $(ECO_FIX_DIR)/8_eco_drc_status.txt)" = clean ] && break; \

@@ -6,7 +6,8 @@
 # did not change as special wires (flow/eco_route.tcl). In run r15 that left
 # three M3.S.6 markers between a rerouted clock leaf and held nets. The
 # router's checker, on a saved copy in a session of its own
-# (flow/eco_check_drc.tcl), finds such markers. Each changed net named in
+# (flow/eco_check_drc.tcl, in tiles when run through
+# flow/eco_function_pass.tcl, as make runs it), finds such markers. Each changed net named in
 # one is routed again here, with every other net held and an obstruction
 # 50 nm around the marker's box on its layer. Every pass is a session of its
 # own: within one session the router keeps the design of its first call

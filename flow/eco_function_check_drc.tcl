@@ -1,13 +1,16 @@
-# Granville-TRQ release 1.2: the router's checker in tiles along the wires
+# Granville-TRQ: the router's checker in tiles along the wires, for the
+# checker passes, ECO fix and last stage of both releases' ECOs
 #
-# Release 1.1's checker session (flow/eco_check_drc.tcl) checks a box over
+# The first checker session (flow/eco_check_drc.tcl) checks a box over
 # each changed net's pins, merged where boxes overlap. The netlist change's
 # nets run from the bridge to rate control, their boxes merged into one over
 # most of the core's west half, and that session ran out of memory at
-# 33.6 GB (killed by the kernel). Here the checked area is the set of 5 um
-# tiles that a changed net's wires and pins reach, each widened by 1 um,
-# checked a row of tiles at a time, and the markers are read as in release
-# 1.1's rule.
+# 33.6 GB (killed by the kernel, run r23), and release 1.1's 174 changed
+# nets took it to 46.3 GB and about 1,500 s a pass (run r28). Here the
+# checked area is the set of 5 um tiles that a changed net's wires and
+# pins reach, each widened by 1 um,
+# checked a row of tiles at a time, and the markers are read by the same
+# rule: only those on a changed net's shapes count.
 source flow/common.tcl
 source flow/eco_route.tcl
 read_db $::env(ECO_CHECK_ODB)

@@ -1,9 +1,8 @@
 # Granville-TRQ: every net of each marker the ECO fix left open
 #
-# The last stage of release 1.2's ECO fix (flow/eco_function.mk, through
-# flow/eco_function_pass.tcl with its tiled checker) and, since run r26,
-# of release 1.1's (flow/backend.mk, run directly with release 1.1's
-# checker, flow/eco_check_drc.tcl).
+# The last stage of release 1.2's ECO fix (flow/eco_function.mk) and, since
+# run r26, of release 1.1's (flow/backend.mk), both through
+# flow/eco_function_pass.tcl with its tiled checker.
 #
 # The ECO fix routes only the net of fewer pins of a marker that is not a
 # short, and in run r24 it routed the 2-pin net _064818_ three times around

@@ -1,10 +1,12 @@
-# Granville-TRQ release 1.2: a checker pass or ECO fix pass with tiled boxes
+# Granville-TRQ: a checker pass, ECO fix pass or last-stage round with
+# tiled boxes, in release 1.1's ECO (flow/backend.mk) and release 1.2's
+# (flow/eco_function.mk)
 #
-# Runs release 1.1's pass script, ECO_PASS_SCRIPT (flow/eco_drc.tcl or
-# flow/eco_fix.tcl), unchanged, except that its checker session is
+# Runs the pass script, ECO_PASS_SCRIPT (flow/eco_drc.tcl, flow/eco_fix.tcl
+# or flow/eco_function_last.tcl), unchanged, except that its checker session is
 # flow/eco_function_check_drc.tcl, which checks tiles along the changed
 # nets' wires instead of boxes over their pins. Its detailed route stops
-# after ECO_ROUTE_ITERATIONS iterations, as release 1.1's (flow/backend.mk).
+# after ECO_ROUTE_ITERATIONS iterations (flow/backend.mk).
 
 # Point the checker at the tiled session once flow/eco_route.tcl is read
 rename source tcl_source

@@ -91,3 +91,9 @@ r27,edd8bf1,netlist change trial,-59.0,-0.098,0.8,,4,,,release 1.2 netlist chang
 r28,0f2152f,timing ECO,4.8,0.0,9.5,,3,,,make signoff-eco on r27's build (stages to fill from r27): each ECO round a session of its own with repairs on the placement source; round 2 inserted 79 hold buffers without a crash; first checker pass ran 64 router iterations in 3907 s (6 to 12 markers from the 6th on); stopped for the iteration bound
 r28,a6a2e08,timing ECO,4.8,0.0,9.5,,13,,,ECO again with 16 router iterations: rounds as at 0f2152f (87 cells added in two rounds; 174 nets routed; 678 s and 1363 s); checker passes 50 16 22 5 13 markers on changed nets in about 1500 s each at up to 46.3 GB; ended open with 13 markers for the ECO fix
 r28,a6a2e08,ECO fix,4.9,0.0,9.5,,15,,,fix pass 1 (1741 s) routed 9 nets; the check before pass 2 found 15 markers on changed nets; pass 2 1404 s; stopped in pass 3; no final database; release 1.1 sign-off and release 1.2 not run
+r29,8492ee6,global route,-57.1,-0.108,5.4,0,,,,release 1.1 from a clean checkout on a new machine (r28's build folder lost); tree as r21 r26 and r27; global route repeats r27's figures exactly (-3.6 ps after the second route)
+r29,8492ee6,detailed route,-62.3,-0.104,0.1,,0,,,5843 s at 8 threads; 0 markers after 7 iterations (24322 3802 2656 46 15 15 0); 34.1 GB; timing after fill and extraction
+r29,8492ee6,timing ECO,8.2,0.0,9.7,,14,,,two rounds in sessions of their own (81 cells added; 431 s and 746 s); tiled checker passes 33 4 13 12 14 markers on changed nets (1412 1080 1021 1116 and 555 s; at most 18.1 GB); ended open for the ECO fix
+r29,8492ee6,ECO fix,8.2,0.0,9.7,,0,,,fix passes routed 13 then 10 then 6 nets (1367 631 and 281 s); the check before pass 4 found no marker on pass 3's nets (63 s); last stage not needed
+r29,8492ee6,sign-off,8.19,0.0,9.70,,0,12518.3,90590,release 1.1 from a clean checkout: SIGNOFF PASS 27 checks (lock not applicable) in 2057 s beside release 1.2's stages; 668016 um of wire; 46.88 mW
+r29,8492ee6,release 1.2 timing ECO,10.9,0.0,9.4,,66,,,netlist change on r29's release 1.1 database (905 s): 57 cells; 153 nets routed; 6 router markers; setup -7.3 ps; timing ECO one round (1 cell added and 1 resized); first checker pass 66 markers on changed nets and 44 nets routed (1271 s); second 25; stopped in the checker passes at the session's end

@@ -26,8 +26,8 @@ doc/figures/routed_r16.png and doc/figures/placed_units_r16.png.
 | Release | Outline | State | Build it with |
 |---|---|---|---|
 | 1.0 | 242.784 x 162.540 um, 39,462 um2 | signed off (run r16's final database, SIGNOFF PASS in `make signoff` and in the release run) | `git checkout 2e28a16 && make signoff NUM_THREADS=8` |
-| 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in run r26, SIGNOFF PASS | `make signoff NUM_THREADS=8` on main |
-| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built (runs r27 and r28 stopped in release 1.1's timing ECO and its fix). The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
+| 1.1 | 233.064 x 156.060 um, 36,372 um2 (3,090 um2 or 7.8% less) | signed off (run r21's final database, SIGNOFF PASS in `make signoff` and in the release run); built again from a clean checkout in runs r26 and r29, SIGNOFF PASS each time | `make signoff NUM_THREADS=8` on main |
+| 1.2 | release 1.1's | not signed off at main: from commit 90f2d46 the ECO also ends a rate-table write command cut by a core reset without `apb_pslverr`, and that ECO has not been built to its sign-off (runs r27 and r28 stopped in release 1.1's timing ECO and its fix; run r29, from a clean checkout, reached release 1.1's final database and release 1.2's netlist change when it was stopped). The last finished layout of release 1.2 is run r25's, at commit 63da302, and it lacks that change. The ECO without that change was signed off on run r25's final database (commit 63da302, SIGNOFF PASS of the ECO's configuration and in its release run) | `make signoff-eco NUM_THREADS=8` on main (release 1.1 with `make signoff`, then the ECO) |
 
 Release 1.1 recovers the area that release 1.0 left when fine clock gating
 cut the synthesized netlist from 99,705 to 81,697 cells after its outline
@@ -55,9 +55,11 @@ outline are release 1.1's.
 
 Main's release 1.2 is not signed off. From commit 90f2d46 its ECO carries
 the answer of a rate-table write command cut by a core reset (below), and
-no build of that ECO has reached its sign-off. The figures below, and the
-release 1.2 column under Targets and results, are of the ECO before that
-change, as signed off at commit 63da302.
+no build of that ECO has reached its sign-off. The last finished layout of
+release 1.2 is run r25's final database, at commit 63da302, and it does
+not carry that change: it ends such a write command with `apb_pslverr`.
+The figures below, and the release 1.2 column under Targets and results,
+are of that layout.
 
 Release 1.2's figures are those of run r25's final database
 (runs/r25_release_1_2.rst, commit 63da302). Run r25 builds release 1.2 on
@@ -116,7 +118,8 @@ Done on main, each in a commit of its own with its run record:
   checker checks 5 um tiles along the changed nets' wires, since release
   1.1's boxes over their pins merged over half the core and the checker's
   session was killed at 33.6 GB (run r23); in r24 and r25 it stayed
-  under 4 GB and every pass under 15.4 GB.
+  under 4 GB and every pass under 15.4 GB. From 8492ee6 release 1.1's
+  checker passes, ECO fix and last stage check tiles too (run r29).
 - The ECO's sign-off configuration (signoff/granville_trq_eco.toml), which
   includes the locked limits, with a `[frozen]` table against release
   1.1's final database (ports, pins, pin order, outline, placement) and
@@ -167,8 +170,24 @@ Open, or done otherwise than the plan said:
   minutes each left 13 markers on the changed nets' shapes for the ECO
   fix, whose third pass was running when the make was stopped (15
   markers before its second). Release 1.1's sign-off on that database
-  and the whole of release 1.2 have not run. The build folder is kept,
-  and the same make there goes on from the ECO's database.
+  and the whole of release 1.2 have not run. r28's build folder was then
+  lost with its machine, and run r29 (runs/r29_clean_checkout_tiled_checker.rst)
+  is `make signoff-eco SIGNOFF_ARGS=--record NUM_THREADS=8` again from a
+  clean checkout, at 8492ee6, with release 1.1's checker in tiles (below).
+  Release 1.1 reached its final database and its sign-off gave SIGNOFF
+  PASS (section Release 1.1 below). Release 1.2's netlist change then ran
+  on it (905 s): it found every object, added its 57 cells and routed 153
+  nets with 6 router markers, with setup -7.3 ps at SS and one pin over
+  its slew limit. The timing ECO closed in one round (one cell added and
+  one resized in place; setup +10.9 ps at SS, hold +9.4 ps at FF), and the
+  first checker pass found 66 markers on the 155 changed nets' shapes
+  (r25: 51) and routed 44 nets again (1,271 s), and the second found 25
+  (r25: 24). The make was stopped in the checker
+  passes, at the session's end, so release 1.2's fix, finish, sign-off and
+  own checks have not run on r29. r29's build folder is kept outside the
+  repository; where it survives, the same make in its clone goes on from
+  release 1.2's timing ECO database, since the passes work on it in place
+  and a stopped pass leaves the database of the pass before it.
 - The timing ECO's second round crashed in r27 because OpenROAD's
   `repair_timing` takes the detailed routes as the parasitics source
   whenever every net has a wire, overriding the placement source that the
@@ -266,6 +285,23 @@ each from the sign-off command's report on its final database:
 | Cells, final | 90,571 | 90,569 |
 | Wire length | 668,188 um | 668,293 um |
 | Detailed route at 8 threads | 4,753 s, 34.3 GB | 6,948 s, 32.4 GB (a slower machine of the same kind) |
+
+Run r29 built release 1.1 a third time from a clean checkout, as the first
+half of `make signoff-eco SIGNOFF_ARGS=--record NUM_THREADS=8` at 8492ee6,
+whose ECO checker checks tiles (runs/r29_clean_checkout_tiled_checker.rst).
+Its global route repeated run r27's, not r21's and r26's (setup -57.1 ps
+at SS after its third route), and its detailed route read -62.3 ps at SS
+before the ECO. The timing ECO's two rounds added 81 cells and ended with
+setup +8.2 ps and hold +9.7 ps; the checker passes left 14 markers on the
+changed nets, and the ECO fix's passes closed them. The sign-off command,
+run by that make on its final database, gave SIGNOFF PASS for release 1.1
+with 27 checks (lock, frozen, antenna, rebuilt, levels, faults and record
+not applicable): setup +8.19 ps at SS, hold +9.70 ps at FF, 90,590 cells,
+12,518.3 um2 of cells, 668,016 um of wire and 46.88 mW at the workload.
+All six own checks passed ("make signoff: flow, signoff and own checks
+passed"; idle 10.5% and quarter rate 33.6% of 25.257 mW at full load).
+r21's database stays the signed-off release 1.1, and main's
+runs/signoff.csv keeps r21's figures.
 
 The make at eda0480 ran release 1.1's `make signoff` again on the same
 database (no flow stage ran) beside release 1.2's stages: SIGNOFF PASS,
@@ -422,13 +458,18 @@ check lets the synthesized netlist hold 1.5 times that.
   machine of 47 GB without swap, because the boxes around the changed
   nets covered most of the core (r20: 20.1 GB). Release 1.2's passes
   check 5 um tiles along the changed nets' wires instead and stayed under
-  4 GB; release 1.1's flow keeps its boxes, since its scripts stay as
-  they were signed off. In run r26 its checker sessions again took
+  4 GB; release 1.1's flow kept its boxes up to a19be05 (runs r21, r26 and
+  r28 checked boxes). In run r26 its checker sessions again took
   45.5 GB, and the machine's memory in use peaked at 46,952 MB of
   48,327 MB, so a route with wider boxes could run out of memory. In run
   r28, with 174 to 199 changed nets in two or three boxes, they peaked at
   46.3 GB and left 686 MB of the machine free, and a 24 GB swap file was
   added to the machine (outside the repository) for the later passes.
+  From 8492ee6 release 1.1's passes, ECO fix and last stage run through
+  flow/eco_function_pass.tcl with the tiled checker, as release 1.2's do,
+  and in run r29 a pass peaked at 18.1 GB. flow/eco_check_drc.tcl, the
+  session with boxes, stays in the tree; make runs it at a19be05 and
+  before.
 - The router stopped on DRT-0218 in release 1.2's timing ECO in run r26
   ("Guide is not connected to design", with both pins of the net reported
   as not covered by its guides, though the guides printed before the
@@ -507,7 +548,7 @@ and the floorplan check (scripts/check_floorplan.tcl).
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, scan stitching, placement with timing repair |
 | `make cts grt route eco eco-fix finish` | clock tree with scan chains reordered by clock leaf, global route, detailed route, fill and extraction, a timing ECO on extracted wires, the ECO fix of any router's checker markers that the ECO leaves open (flow/eco_fix.tcl), and the final database, netlists, SPEF, LEF, SS and FF Liberty models and GDS (flow/backend.mk) |
-| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needs up to 46 GB (the checker's sessions of the ECO in r21), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds, each an OpenROAD session of its own, `ECO_DRC_PASSES` its checker passes and `ECO_ROUTE_ITERATIONS` (16) the iterations of each of its detailed routes |
+| `make signoff` | everything from a clean checkout to GDS, then a whole `signoff run` and the own checks; on the machine of runs r20 and r21 the stages up to global route took about 40 minutes at eight threads, the detailed route 1.9 hours, the ECO with its checker passes 50 to 110 minutes, the ECO fix 10 minutes when it runs, and the sign-off command with the own checks about 40 minutes (runs/r21_clean_run_eco_fix.rst); on the machine of runs r14 to r19 each took about three times as long; it needed up to 46 GB while release 1.1's ECO checker checked boxes (r21 to r28), and up to 34 GB (the detailed route) with tiles from 8492ee6 (run r29), so nothing else large should run beside it, and it runs outside CI. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. The timing ECO routes only the nets that it changes, with every other net held (flow/eco_route.tcl; about ten minutes for run r15's ECO), then runs the router's checker around them and routes the changed nets of any marker again, each pass a session of its own (flow/eco_drc.tcl, through flow/eco_function_pass.tcl); `ECO_NEW_CELLS=0` keeps it to threshold-voltage swaps, `ECO_ROUNDS` bounds its extracted rounds, each an OpenROAD session of its own, `ECO_DRC_PASSES` its checker passes and `ECO_ROUTE_ITERATIONS` (16) the iterations of each of its detailed routes |
 | `make own-checks` | the project's own checks (four-state reset run, scan shift, SLVT share, utilization, clock tree, power) |
 | `make signoff-eco` | release 1.2: `make signoff` for release 1.1, then the ECO (`make eco-synth eco-finish`: the patched RTL's synthesis, the netlist change on release 1.1's database, the timing ECO with every start cell kept on its site, the checker passes and the ECO fix on the changed nets, and the final views, all in build/granville_trq_eco), `signoff run signoff/granville_trq_eco.toml` and `make own-checks-eco` (the own checks on release 1.2's database, the ECO counts against eco/expected.toml and the RTL-probe runs of the patched bench); release 1.1's sign-off and own checks run beside the ECO's stages, and release 1.2's own checks beside its sign-off, with their logs in build/ |
 | `make eco-src` | release 1.1's RTL, model and bench copied to build/granville_trq_eco/src with eco/'s patches applied |
